@@ -77,6 +77,7 @@ OP_READ_MASKED = 0x14
 OP_READ_NONZERO = 0x15
 OP_WAIT_STOPPED = 0x16
 OP_WAIT_TIME = 0x17
+OP_WAIT_SEQ = 0x18     # until VC arg's next transmit number is data to data + 15
 OP_SPECIAL = 0x20
 OP_FINISH = 0xFF
 
@@ -547,7 +548,7 @@ def test_single_vc():
     test.params[P_LOOP_DELAY] = 0
     test.params[P_NO_HOLD] = 1
     test.params[P_EXACT_GRANT] = 1
-    test.params[P_WATCHDOG] = 16000
+    test.params[P_WATCHDOG] = 30000
     # VC 3: every descriptor exactly at the bound of 16 words
     at_bound = []
     for i in range(31):
@@ -576,6 +577,29 @@ def test_single_vc():
     test.enable(0x08)
     test.op(OP_WAIT, 0, 300)
     test.enable(0x00)
+    test.op(OP_QUIET, 0, 100)
+    test.op(OP_CHECK_STATS)
+    test.op(OP_CHECK_REGS)
+    # a time-out sweep with E above 128: VC 3 loses 20 frames from number 150 on,
+    # and the sweep must stop at the transmit number taken when it starts
+    test.enable(0x08)
+    test.op(OP_WAIT_SEQ, 3, 150)
+    test.op(OP_EVENT, EVENT_DROP_VC, 0x08)
+    test.op(OP_WAIT_SEQ, 3, 170)
+    test.enable(0x00)
+    test.op(OP_QUIET, 0, 100)
+    test.op(OP_CLOSE_LOSSES, 0, 100)
+    test.op(OP_EVENT, EVENT_DROP_VC, 0)
+    test.op(OP_CHECK_STATS)
+    test.op(OP_CHECK_REGS)
+    # VC 4 stopped and enabled again at several phases of its descriptor
+    # fetches. Every restart must begin with descriptor 0, also when the
+    # generator asks for a descriptor in the cycle of the restart.
+    for phase in range(8):
+        test.enable(0x10)
+        test.op(OP_WAIT, 0, 7 + 3 * phase)
+        test.enable(0x00)
+        test.op(OP_WAIT, 0, 40)
     test.op(OP_QUIET, 0, 100)
     test.op(OP_CHECK_STATS)
     test.op(OP_CHECK_REGS)

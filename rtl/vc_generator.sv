@@ -78,7 +78,7 @@ module vc_generator
   assign arrival = fetch_valid & ~stale & (data_count != 16'd0);
   assign cur_end = grant & cur_last;
 
-  assign fetch_req = started & enable & ~ended & ~fetch_pending & ~next_valid;
+  assign fetch_req = started & enable & ~start & ~ended & ~fetch_pending & ~next_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -27,6 +27,7 @@ package batara_tb_pkg;
   localparam int OP_READ_NONZERO = 'h15;
   localparam int OP_WAIT_STOPPED = 'h16;
   localparam int OP_WAIT_TIME = 'h17;
+  localparam int OP_WAIT_SEQ = 'h18;
   localparam int OP_SPECIAL = 'h20;
   localparam int OP_FINISH = 'hFF;
 

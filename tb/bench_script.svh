@@ -101,6 +101,7 @@ task automatic run_script();
       end
       OP_WAIT_STOPPED: wait_status(1, 1, 400, "transmission stopped");
       OP_WAIT_TIME: while ($signed(time_base_now() - data) < 0) @(posedge clk);
+      OP_WAIT_SEQ: while (8'(u_tx.next_index[arg[2:0]] - data[7:0]) >= 8'd16) @(posedge clk);
       OP_SPECIAL: special(int'(arg), data);
       OP_FINISH, OP_END: return;
       default: fail($sformatf("unknown script operation %02h", code));
