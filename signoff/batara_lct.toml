@@ -33,3 +33,32 @@ reason = "scan chains are stitched by location after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and s_axi_aclk"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY or SLVERR, so the low bit of each response is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["tx_data[33]", "tx_data[34]", "tx_data[35]", "tx_data[69]", "tx_data[70]", "tx_data[71]"]
+reason = "K flags of bytes 1 to 3: a transmitted word carries a K code only in byte 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers and memory windows are 32-bit words, so the byte offset is ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_axi.stage1", "u_core_reset_axi.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_axi_reset_core.stage1", "u_axi_reset_core.stage2"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain"
