@@ -12,7 +12,7 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF := signoff run signoff/batara_lct.toml
 
-.PHONY: all synth floorplan global_place place cts route final signoff ci model FORCE
+.PHONY: all synth floorplan global_place place cts route final eco signoff ci model FORCE
 
 all: final
 
@@ -32,7 +32,7 @@ $(OBJECTS)/vars.sh: FORCE
 	$(ORFS) vars >/dev/null
 
 DIGEST_FILES_synth :=
-DIGEST_FILES_floorplan = $(RESULTS)/1_2_yosys.v $(wildcard flow/floorplan/*.py flow/floorplan/*.tcl flow/scripts/rules_*.tcl)
+DIGEST_FILES_floorplan = $(RESULTS)/1_2_yosys.v $(wildcard flow/floorplan/*.py flow/floorplan/*.tcl) flow/scripts/rules_setup.tcl
 DIGEST_FILES_place = $(STAMPS)/floorplan.digest
 DIGEST_FILES_cts = $(STAMPS)/place.digest flow/scripts/rules_setup.tcl flow/scripts/macro_clock.tcl flow/scripts/clock_balance.tcl
 DIGEST_FILES_route = $(STAMPS)/cts.digest flow/scripts/rules_setup.tcl
@@ -83,6 +83,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.digest
 # Metal fill, final reports and GDS: 6_final.odb, 6_final.gds
 $(STAMPS)/final.done: $(STAMPS)/final.digest
 	$(ORFS) do-finish do-gds
+	touch $@
+
+# Timing ECO on the routed database: flow variant eco
+# The last setup and hold misses are repaired with extracted parasitics,
+# and only the changed nets are routed again. Fill and GDS follow as in the
+# base variant.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco
+ECO_SETUP_MARGIN ?= 0.05
+DIGEST_FILES_eco = $(STAMPS)/route.digest flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
+$(STAMPS)/eco.digest: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.digest
+	rm -rf $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 
 # Sign-off of the final database

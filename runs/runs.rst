@@ -81,3 +81,12 @@ figures before the clock tree use ideal clocks.
      - 19 on the first pass
      - not run
      - 1.90 (design area with macros)
+   * - `08 <08_channel_mouth.rst>`_
+     - ``843d13a`` RTL, ``a6523f2`` flow
+     - global route (stopped, GRT-0116)
+     - 0.01 after the tree
+     - not read
+     - 0.05, 219 hold buffers
+     - 3 (Metal5, one channel mouth)
+     - not run
+     - not read

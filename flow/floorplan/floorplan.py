@@ -18,7 +18,13 @@ BACK_TO_BACK_GAP = 20.0
 # Tree, hold and repair buffers come on top of what synthesis gives.
 CHANNEL_DENSITY = 0.60
 BUFFER_GROWTH = 1.20
-ROUTE_SHARE = 0.60
+
+# Share of a channel's horizontal tracks that its macros' nets may take. The
+# rest goes to repair buffers, the clock and nets of other units that cross
+# it. At 0.6 the mouths of channel B overflowed by one track a tile (runs 07
+# to 09).
+ROUTE_SHARE = 0.50
+
 PAD_SITES = 2
 PAD_MIN_SIGNAL_PINS = 6
 RESERVED_EVERY = 4

@@ -25,6 +25,7 @@ STAGES = {
     "cts": {"cts"},
     "route": {"grt", "route"},
     "final": {"final"},
+    "eco": {"grt", "route", "final"},
 }
 
 # Steps named by the PRE_ and POST_ hooks
