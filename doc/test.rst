@@ -1,5 +1,225 @@
+Tests
+=====
+
+The RTL of ``batara_lct`` is checked by one self-checking top-level
+testbench, ``batara_lct_tb``, written from the interface page and the plan.
+The bench drives both clocks and resets, the register port and the two
+streams, and it judges only what it sees at the ports. Each run loads one
+case from ``tests/cases/``, which ``model/make_cases.py`` writes from the
+reference model (``model/batara_model.py``): a script of register accesses
+and checks, the frames of every VC, the link's actions on returned frames,
+the injection table and the counters, log entries and numbers that the model
+expects.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - what it does
+   * - ``batara_lct_tb``
+     - clocks, resets, ``test_mode``, the script runner, and the register
+       map, reset and statistics sequences
+   * - ``axil_master``
+     - AXI4-Lite accesses with optional delays on ``wvalid``, ``bready`` and
+       ``rready``, and the port's own rules (ready low in and after a core
+       reset, responses held until taken, ``mismatch_trig`` timing)
+   * - ``tx_monitor``
+     - every transmit word against the case's frame table: SOF, time stamp,
+       payload, CRC, EOF, injected corruption, grant-to-SOF latency, the
+       hold at 48 ahead, scheduler order, and ``tx_ready`` stalls
+   * - ``link_partner``
+     - returns the transmit stream on ``rx_data`` after the case's loop
+       delay, with drops, corrupted or duplicated words, strays, retries,
+       held VCs and gaps in ``rx_valid``
+   * - ``rx_monitor``
+     - a receive reference built from the beats taken at the pins: framing,
+       CRC, window and class of every frame, payload compare, the log and
+       every receive counter
+
+The bench samples and drives on the falling edge of ``clk``. Each run has a
+watchdog in clock edges, set by its case, and the run fails on any
+``BENCH FAIL`` line. Once per run the first statistics, register and log
+check is also compared with the model, and later checks compare the design
+with the bench's own references.
+
+Bench runs
+----------
+
+``design.json`` names eleven runs, all of them on the 6-VC RTL. The table
+gives what each run drives and which row of ``design_review.rst`` it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 12
+
+   * - run
+     - what it exercises
+     - review
+   * - ``test=workload``
+     - All six VCs at once with 4- to 258-word frames, ACK and FCT words and
+       a 40-cycle loop. Measures ``tx_words_per_cycle``,
+       ``rx_words_per_cycle`` and ``grant_to_tx_cycles`` over 10,200 cycles,
+       and gives the activity for power.
+     - R2, R4
+   * - ``test=registers``
+     - Register map, reset values, masks and byte strobes, unmapped
+       addresses, paired reads and writes, slow handshakes, descriptor
+       read-back, SLVERR for partial memory strobes, read-only windows and a
+       record read during traffic, STATUS while an end word waits on the
+       pins, and the age of statistics reads.
+     - R5
+   * - ``test=single_vc``
+     - One VC with descriptors exactly at the 16-word bound (2.000 words per
+       cycle) and one below it (the stated shortfall). VC 3 enabled again
+       continues its numbers. A time-out sweep on VC 3 with ``E`` above 128,
+       and VC 4 stopped and enabled again at eight phases of its descriptor
+       fetches.
+     - R1, R7
+   * - ``test=alternate``
+     - 5-word frames on two VCs taking turns at full rate, and a VC whose
+       time-out counter runs to 65535 while the time base crosses 65536.
+     - R2, R7
+   * - ``test=stall``
+     - ``tx_ready`` low one cycle in eleven, then three in thirteen, with
+       ``rx_valid`` gaps. The grant-to-SOF bound is checked on every frame,
+       and a 255-word frame comes back with a repeated word and a good CRC.
+     - R9
+   * - ``test=long_loop``
+     - A loop delay above 96 cycles. No false mismatch and the held rate,
+       retries 16 and 17 behind, a stale and a late retry, a length of 0 and
+       a PRBS seed of 0.
+     - R3
+   * - ``test=losses``
+     - Dropped frames, a dropped EOF, a stray word, a corrupted sequence
+       byte, CRC errors, and a duplicated and a dropped payload word in
+       frames with a good CRC.
+     - R7
+   * - ``test=log``
+     - A dropped word in three 255-word frames fills and freezes the log.
+       Logged plus ``LOG_DROPPED`` equals the mismatching words,
+       ``mismatch_trig`` follows the log and a log clear, and a register port
+       reset hits a log read.
+     - R8, R6
+   * - ``test=inject``
+     - Every injection kind, the last table entries and the stop after entry
+       255, and loop latencies near 2\ :sup:`32`. Then twelve restarts of
+       the injector while it works through a table on a busy VC, and three
+       entries in a row that hit three back-to-back frames of one VC.
+     - R7
+   * - ``test=qos``
+     - Priority, a reserved-bandwidth share of 0.25 words per cycle, schedule
+       slots, VCs idle for longer than ``LOSS_TIMEOUT``, two time-out sweeps
+       with every frame dropped, and a statistics clear during traffic.
+     - R7
+   * - ``test=resets``
+     - Each reset alone in mid-traffic after odd and even numbers of
+       accesses, accesses in flight at a core reset, memories kept, the
+       first access after each reset, and a core reset with ``test_mode``
+       high.
+     - R6
+
+The VC restarts in ``test=single_vc`` came from a fault in which a restart,
+a descriptor request and its grant met in one cycle, so the generator took
+its fifth descriptor as the first. The run now stops and enables VC 4 at
+eight offsets of 7 to 28 cycles and checks that each restart begins with
+descriptor 0. Its time-out sweep drops 20 frames of VC 3 from number 150 on
+and checks that the sweep closes every open number up to the transmit number
+taken when it starts, and not sooner than ``LOSS_TIMEOUT`` allows.
+
+The injector restarts in ``test=inject`` start the injector at entry 100,
+where 40 entries target VC 0 with a payload word beyond its frames, so they
+change nothing at the pins. Each restart at entry 20 is written 20 to 53
+cycles after the write that enables VC 0, so it meets the injector's table
+reads at a different phase each time. It
+must corrupt the first three frames of VC 1 (entries 20 to 22) and stop at
+entry 23. The core reset with ``test_mode`` high must leave the time base two
+cycles further on than a functional reset does, because the two
+synchronizer stages are bypassed. A functional reset afterwards must bring
+the offset back.
+
+Coverage and mutants
+--------------------
+
+The figures below come from::
+
+    signoff run signoff/batara_lct.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff_cov
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - bench
+     - 11 runs pass, 5.2 s of simulation together (69 s for the
+       check, build included)
+   * - lines
+     - 100%, 2,047 of 2,047 (bar 90%)
+   * - branches
+     - 99.7%, 693 of 695 (bar 90%)
+   * - mutants, all modules
+     - 27 of 30 caught (bar 26)
+   * - mutants, control logic
+     - 20 of 20 caught (bar 14)
+
+Two branches are not reached, and no bench run can reach them:
+
+* ``mismatch_log.sv`` line 188, ``LOG_DROPPED`` saturating. It needs
+  2\ :sup:`32` - 1 unlogged words, at least 2\ :sup:`31` cycles (15.6 s at
+  137.5 MHz), far beyond the 40 s that all runs may take together.
+* ``vc_generator.sv`` line 99, a descriptor read that returns after a
+  restart. A fetch is in flight for two cycles after its grant, so the VC's
+  bit in ``VC_ENABLE`` would have to fall and rise again within one ``clk``
+  cycle. Two register writes are at least two ``s_axi_aclk`` cycles apart.
+
+Both need an exclusion with its reason in ``signoff/batara_lct.toml``, which
+it does not hold yet. The coverage check also fails while
+``signoff/pending`` still lists ``batara_lct:coverage`` as not measured.
+
+Three mutants survive. By our reading of the RTL each changes no output
+under any input, but the command's proof gives up on them, so they count as
+survivors:
+
+* ``stats_counter.sv`` line 77: the position select of counter 9 in the
+  global group (indices 128 and 129) becomes 1. That group holds only
+  counters 0 and 1, so nothing is taken.
+* ``rx_path.sv`` line 323: ``rx_accept_valid`` loses its reset. It is
+  reloaded from the checkers, which are in reset, at the first clock edge of
+  a core reset, and its only reader, the ACK and FCT requests, is off after
+  any core reset (``CTRL.ack_enable`` and ``FCT_INTERVAL`` are 0).
+* ``clock_gate.sv`` line 9: the clock gate of the VC 2 checker always open.
+  The gate is open in every cycle in which the checker's state can change
+  (a beat, record, start or end word of its VC, or a number open). A clock
+  in the other cycles changes no register that is read before it is
+  reloaded. The time-out count, for example, goes from 1 to 0, and it
+  restarts anyway when the next number opens.
+
+With each of the three switched on, every register read of all eleven runs
+returned the same data as without it, and every run passed.
+
+Known weaknesses
+----------------
+
+* The three survivors above stay until the command can decide them.
+* ``LOG_DROPPED`` saturation and the restart of a VC with a descriptor read
+  in flight are not simulated.
+* The bench sets the injector's start at the write response, not at the
+  cycle in which the core takes it, so frames around a restart are judged
+  only with entries that change nothing at the pins.
+* ``test_mode`` is raised only around one core reset with no traffic. The
+  register port reset with ``test_mode`` high is not run.
+* Counters that move every cycle (idle words, stalled cycles) are checked
+  within the 300-cycle age that the interface page allows, not exactly.
+* Only the first check of each run is compared with the model. Later checks
+  compare the design with the bench's references, which share the bench's
+  reading of the interface page.
+* The runs were made on the RTL only. The netlist runs (gatesim) wait for a
+  final netlist.
+
 Scan and test simulations
-=========================
+-------------------------
 
 Every flip-flop of ``batara_lct`` is a scan flip-flop (``sg13g2_sdfrbpq_1``)
 on one of eight chains. In shift mode the tester holds ``test_mode`` and
@@ -8,7 +228,7 @@ on one of eight chains. In shift mode the tester holds ``test_mode`` and
 flip-flop's scan input (SCD) and opens every clock gate.
 
 Scan chains
------------
+...........
 
 The flow swaps the flip-flops for their scan twins at the floorplan
 (``flow/scripts/scan_replace.tcl``) and stitches the chains after global
@@ -76,7 +296,7 @@ pins and get no padding. They are put midway between their neighbours and
 legalized with everything else at detailed placement.
 
 Chain report
-............
+~~~~~~~~~~~~
 
 The script writes ``scan_chains.rpt`` to the flow's reports folder. It gives
 each chain's half, pins, length, lockup latches, an estimate of its wire
@@ -126,7 +346,7 @@ That is 9,296 flip-flops with a spread of 0%, four lockup latches, and all
 four synchronizer first stages on chain 7, each followed by its second stage.
 
 Scan shift simulation
----------------------
+.....................
 
 ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a
 netlist written from a database::
@@ -172,7 +392,7 @@ bits, even without a clock tree, so it is not used.
      - fail: chain 3's pattern never came out intact
 
 Four-state simulation
----------------------
+.....................
 
 ``scripts/xprop_sim.sh`` builds the RTL of ``design.json`` in Icarus, with
 the kit's clock gate and SRAM models, and checks that no control output is

@@ -127,6 +127,7 @@ SPECIAL_AXI_RESET_READ = 16
 SPECIAL_STOP_HELD = 17
 SPECIAL_STATS_CLEAR_LIVE = 18
 SPECIAL_STATS_BOUNDS = 19
+SPECIAL_TEST_MODE_RESET = 20
 
 # Parameter words
 P_LOOP_DELAY = 0
@@ -772,7 +773,7 @@ def test_log():
 def test_inject():
     test = Test("inject")
     test.params[P_LOOP_DELAY] = 15
-    test.params[P_WATCHDOG] = 16000
+    test.params[P_WATCHDOG] = 40000
     test.vc(0, [run_of(0x0A0A0A0A, 2, 60), m.END_OF_LIST])
     test.vc(1, [run_of(0x00000100, 3, 60, m.COUNTING), m.END_OF_LIST])
     test.vc(2, [run_of(0x2C2C2C2C, 4, 60), m.END_OF_LIST])
@@ -819,6 +820,29 @@ def test_inject():
     test.op(OP_QUIET, 0, 200)
     test.op(OP_CLOSE_LOSSES, 0, 200)
     test.op(OP_READ_MASKED, INJECT_STATUS, 0x100 << 16 | 0)
+    test.op(OP_CHECK_STATS)
+    test.op(OP_CHECK_REGS)
+    test.op(OP_CHECK_LOG)
+    # restarts while the injector works through a table on VC 0, at twelve
+    # phases of its table reads: entries 100 to 139 fall beyond VC 0's
+    # frames and change nothing, and each restart at entry 20 must corrupt
+    # the first three frames of VC 1 and stop at entry 23
+    for index in range(100, 140):
+        test.write(INJECT_TABLE + 4 * index, m.InjectionEntry(m.INJECT_PAYLOAD, 0, 0, 200, 0x5A).encode())
+    test.write(INJECT_TABLE + 4 * 140, 0)
+    for index, word in ((20, 0), (21, 1), (22, 2)):
+        test.write(INJECT_TABLE + 4 * index, m.InjectionEntry(m.INJECT_PAYLOAD, 1, 0, word, 0x3C).encode())
+    test.write(INJECT_TABLE + 4 * 23, 0)
+    for phase in range(12):
+        test.op(OP_INJECT_START, 0, 100)
+        test.enable(0x01)
+        test.op(OP_WAIT, 0, 20 + 3 * phase)
+        test.op(OP_INJECT_START, 0, 20)
+        test.op(OP_QUIET, 0, 100)
+        test.enable(0x02)
+        test.op(OP_QUIET, 0, 100)
+        test.op(OP_READ_MASKED, INJECT_STATUS, 0x1FF << 16 | 23)
+    test.op(OP_CLOSE_LOSSES, 0, 200)
     test.op(OP_CHECK_STATS)
     test.op(OP_CHECK_REGS)
     test.op(OP_CHECK_LOG)
@@ -1020,6 +1044,9 @@ def test_resets():
     test.op(OP_CHECK_STATS)
     test.op(OP_CHECK_REGS)
     test.op(OP_CHECK_LOG)
+    # a core reset with test_mode high, which bypasses the synchronizers
+    test.op(OP_SPECIAL, SPECIAL_TEST_MODE_RESET)
+    test.op(OP_CHECK_REGS)
     test.finish()
     return test
 

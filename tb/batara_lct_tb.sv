@@ -50,6 +50,7 @@ module batara_lct_tb;
   logic        s_axi_rvalid;
   logic        s_axi_rready;
   logic        mismatch_trig;
+  logic        test_mode;
   logic [7:0]  scan_out;
 
   batara_lct dut (
@@ -81,7 +82,7 @@ module batara_lct_tb;
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
     .mismatch_trig(mismatch_trig),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out)
@@ -220,6 +221,7 @@ module batara_lct_tb;
     // Both resets fall before the first clock edge, so their asynchronous assertion acts on every flop
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
+    test_mode = 1'b0;
     #(period_ns / 8.0);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;

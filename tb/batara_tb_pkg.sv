@@ -73,6 +73,7 @@ package batara_tb_pkg;
   localparam int SPECIAL_STOP_HELD = 17;
   localparam int SPECIAL_STATS_CLEAR_LIVE = 18;
   localparam int SPECIAL_STATS_BOUNDS = 19;
+  localparam int SPECIAL_TEST_MODE_RESET = 20;
 
   // Parameter words
   localparam int P_LOOP_DELAY = 0;

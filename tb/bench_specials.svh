@@ -430,6 +430,66 @@ task automatic stats_age();
   if (oldest > 300) fail($sformatf("a statistics read returned the count of %0d cycles before the read was taken, at most 300 expected", oldest));
 endtask
 
+// Core reset with test_mode high, which bypasses the reset synchronizers.
+// The core then leaves reset two clk cycles earlier than through the two
+// synchronizer stages, so the time base reads two cycles further on for the
+// same read. A functional core reset afterwards brings the offset back.
+function automatic int time_offset(input logic [31:0] value);
+  return int'(value - time_base_now()) + int'(edge_count - u_axi.read_taken_edge);
+endfunction
+
+task automatic core_reset_pulse();
+  @(posedge clk);
+  #(period_ns / 3.0);
+  rst_n = 1'b0;
+  note_core_reset();
+  repeat (4) @(posedge clk);
+  @(negedge clk);
+  #(period_ns / 4.0);
+  rst_n = 1'b1;
+endtask
+
+task automatic read_time_offset(output int offset);
+  logic [31:0] value;
+  int first;
+  offset = 0;
+  for (int i = 0; i < 4; i++) begin
+    wait_cycles(3 + i);
+    axi_read(A_TIME_NOW, value);
+    if (i == 0) first = time_offset(value);
+    else if (time_offset(value) != first)
+      fail($sformatf("TIME_NOW offset from the bench's time moved from %0d to %0d between reads", first, time_offset(value)));
+  end
+  offset = first;
+endtask
+
+task automatic test_mode_reset();
+  int functional;
+  int bypassed;
+  int again;
+  read_time_offset(functional);
+
+  @(negedge clk);
+  test_mode = 1'b1;
+  wait_cycles(4);
+  core_reset_pulse();
+  post_core_reset_values();
+  read_time_offset(bypassed);
+  if (bypassed != functional + 2)
+    fail($sformatf("core reset with test_mode high: time base %0d cycles ahead of the functional reset's, 2 expected",
+                   bypassed - functional));
+
+  @(negedge clk);
+  test_mode = 1'b0;
+  wait_cycles(4);
+  core_reset_pulse();
+  post_core_reset_values();
+  read_time_offset(again);
+  if (again != functional)
+    fail($sformatf("functional core reset after test_mode: time base offset %0d, %0d before", again, functional));
+  $display("test_mode core reset: time base offset %0d functional, %0d with the synchronizers bypassed", functional, bypassed);
+endtask
+
 task automatic special(input int id, input logic [31:0] data);
   logic [31:0] value;
   case (id)
@@ -446,6 +506,7 @@ task automatic special(input int id, input logic [31:0] data);
     SPECIAL_STATS_BOUNDS: stats_bounds();
     SPECIAL_BACKPRESSURE: backpressure();
     SPECIAL_STATS_AGE: stats_age();
+    SPECIAL_TEST_MODE_RESET: test_mode_reset();
     SPECIAL_STALL_PATTERN: begin
       u_tx.stall_period = int'(data[15:0]);
       u_tx.stall_burst = int'(data[31:16]);
