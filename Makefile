@@ -12,7 +12,7 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF := signoff run signoff/batara_lct.toml
 
-.PHONY: all synth floorplan global_place place cts route final eco signoff ci model FORCE
+.PHONY: all synth floorplan global_place place cts route final eco signoff checks ci model FORCE
 
 all: final
 
@@ -102,16 +102,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 
-# Sign-off of the final database
+# Sign-off of the final database, then the project's own checks
+# The checks run even when the command fails, so that one run shows every
+# miss, and the target fails if either does.
 signoff: final
-	$(SIGNOFF)
+	status=0; $(SIGNOFF) || status=1; $(MAKE) -k handoff checks || status=1; exit $$status
 
 # Continuous integration
 # The design and bench checks, the flow through legal placement with its
 # setup repair, the early sign-off checks and the floorplan check on that
 # database. The halos are kept only once the placement is legal.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --floorplan $(RESULTS)/floorplan/floorplan.json
@@ -121,3 +123,61 @@ model:
 	$(MAKE) -C model
 
 FORCE:
+
+# Hand-off views
+include flow/handoff.mk
+
+# Own checks on the final database
+# Targets that the sign-off command does not measure, the rules report, scan
+# shift through every chain and four-state simulation of the RTL and the
+# hand-off netlist. Each writes its log to CHECKS_DIR, prints its last line
+# and fails when it cannot run.
+CHECKS_DIR ?= $(CURDIR)/build/checks
+SIGNOFF_REPORT ?= build/signoff/batara_lct/report.json
+CHECKS := rules scan_shift xprop_rtl xprop_netlist utilization clocks bench pins abstract views
+check_log = >$(CHECKS_DIR)/$(1).log 2>&1; status=$$?; tail -1 $(CHECKS_DIR)/$(1).log; exit $$status
+
+checks: $(addprefix check-,$(CHECKS))
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# The rules report is a hand-off deliverable: CHECKS_DIR/rules.rpt
+check-rules: $(HANDOFF_ODB) | $(CHECKS_DIR)
+	RULES_ODB=$< RULES_LIBS="$(call handoff_libs,slow)" RULES_SDC=flow/constraints/func.sdc \
+	  RULES_REPORT=$(CHECKS_DIR)/rules.rpt $(HANDOFF_OPENROAD) flow/scripts/rules_check.tcl $(call check_log,rules)
+
+check-scan_shift: $(HANDOFF_DIR)/batara_lct.v | $(CHECKS_DIR)
+	python3 scripts/scan_shift_sim.py --netlist $< --work $(CHECKS_DIR)/scan_shift $(call check_log,scan_shift)
+
+check-xprop_rtl: | $(CHECKS_DIR)
+	scripts/xprop_sim.sh $(call check_log,xprop_rtl)
+
+check-xprop_netlist: $(HANDOFF_DIR)/batara_lct.v | $(CHECKS_DIR)
+	scripts/xprop_sim.sh --netlist $< $(call check_log,xprop_netlist)
+
+check-utilization: $(HANDOFF_ODB) | $(CHECKS_DIR)
+	python3 scripts/targets.py utilization --odb $< --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json $(call check_log,utilization)
+
+check-clocks: $(HANDOFF_ODB) $(handoff_spef) | $(CHECKS_DIR)
+	python3 scripts/targets.py clocks --odb $< --spef $(handoff_spef) $(call check_log,clocks)
+
+check-bench: | $(CHECKS_DIR)
+	python3 scripts/targets.py bench --report $(SIGNOFF_REPORT) $(call check_log,bench)
+
+check-pins: $(HANDOFF_ODB) | $(CHECKS_DIR)
+	python3 scripts/targets.py pins --odb $< --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json \
+	  --pin-order $(HANDOFF_FLOORPLAN)/pin_order.csv $(call check_log,pins)
+
+check-abstract: $(HANDOFF_DIR)/batara_lct.lef | $(CHECKS_DIR)
+	python3 scripts/targets.py abstract --lef $< --odb $(HANDOFF_ODB) $(call check_log,abstract)
+
+check-views: handoff-lef handoff-lib handoff-netlist handoff-sdc | $(CHECKS_DIR)
+	python3 scripts/targets.py views --dir $(HANDOFF_DIR) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json $(call check_log,views)
+
+# Each own check on its bad inputs from tests/cases, which it must fail
+checks-fail: $(HANDOFF_ODB) handoff-lef handoff-lib handoff-netlist handoff-sdc $(handoff_spef) | $(CHECKS_DIR)
+	RULES_LIBS="$(call handoff_libs,slow)" tests/own_checks_fail.sh $(HANDOFF_ODB) $(HANDOFF_DIR) \
+	  $(HANDOFF_FLOORPLAN) $(CHECKS_DIR)/fail $(handoff_spef)
+
+.PHONY: $(addprefix check-,$(CHECKS)) checks-fail

@@ -264,6 +264,39 @@ it. The same segments appear when the grid is rebuilt without the Metal4
 jogs, so they do not come from the jogs. They are not explained yet, and
 sign-off's own IR check on the real workload decides.
 
+Clock trees
+-----------
+
+Each clock has its own tree, built with Liberty's fanout limit of 8 and with
+every net above the leaf level on Metal4 and Metal5. The SRAM clock pins are
+taken off the register tree and driven by a small tree of their own, one
+branch per macro column, so that they are clocked about 1 ns ahead of their
+interface flip-flops. The ``s_axi_aclk`` tree is shallower than the core's,
+so a chain of buffers at its root brings its mean arrival to the core's,
+because every path between the two clocks is timed as synchronous and an
+imbalance inside the block adds to the 150 ps allowed between the pins.
+
+The chip's tree is balanced to this block's insertion delay, so the
+insertion delay is a hand-off figure. The targets below are judged on the
+arrival at the registers' clock pins, at the slow corner unless stated. The
+skew of a clock is the latest arrival less the earliest, over all its
+registers. A tenth of the period is the usual allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - mean insertion delay of ``clk`` and of ``s_axi_aclk``
+     - 2.5 ns
+   * - skew of ``clk`` and of ``s_axi_aclk``
+     - 0.73 ns
+   * - mean ``s_axi_aclk`` arrival less mean ``clk`` arrival, slow and fast
+       corners
+     - within 0.10 ns
+   * - SRAM clock pins ahead of the mean ``clk`` arrival
+     - 0.8 to 1.2 ns
+
 Manufacturability rules
 -----------------------
 

@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# Four-state RTL simulation: no control output of batara_lct is unknown after reset
+# Four-state simulation of the RTL or a netlist: no control output of batara_lct is unknown after reset
 #
-# Usage: scripts/xprop_sim.sh [ROOT]   (ROOT holds design.json, default: this checkout)
+# Usage: scripts/xprop_sim.sh [--netlist FILE] [ROOT]   (ROOT holds design.json, default: this checkout)
 set -euo pipefail
 
+netlist=
+if [ "${1:-}" = "--netlist" ]; then
+  [ -n "${2:-}" ] || { echo "FAIL xprop: --netlist needs a file"; exit 1; }
+  netlist=$(realpath "$2")
+  shift 2
+fi
 root=$(cd "${1:-$(dirname "$0")/..}" && pwd)
 work=$(mktemp -d /tmp/xprop_sim.XXXXXX)
 trap 'rm -rf "$work"' EXIT
@@ -29,6 +35,18 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || fail "missing model $model"
 done
 mapfile -t rtl < <(python3 -c 'import json, sys; [print(sys.argv[2] + "/" + f) for f in json.load(open(sys.argv[1]))["files"]]' "$root/design.json" "$root")
+
+# Gate-level run
+# The kit's flip-flop models change Q in the same time step as their clock,
+# so a flip-flop further down the tree would take the new value. Q gets
+# 10 ps of delay in a run-time copy of the models.
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || fail "no netlist $netlist"
+  sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #(0.01) (\2, \3);/' "${models[0]}" >"$work/cells.v"
+  grep -q 'buf #(0.01) (Q' "$work/cells.v" || fail "no flip-flop outputs found in ${models[0]}"
+  models[0]=$work/cells.v
+  rtl=("$netlist")
+fi
 
 # Bench
 # Both clocks come from one process, so the edges of s_axi_aclk fall in the
@@ -290,6 +308,8 @@ if ! timeout 600 iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o xprop_tb.vvp xprop_
   grep -v "sorry: ifnone\|sorry: constant selects" build.log | tail -20
   fail "iverilog could not build the bench"
 fi
-timeout 600 vvp -n xprop_tb.vvp >run.log 2>&1 || true
-cat run.log
+status=0
+timeout 600 vvp -n xprop_tb.vvp >run.log 2>&1 || status=$?
+grep -v '\$finish called' run.log || true
+[ $status -eq 0 ] || fail "vvp stopped with status $status"
 grep -q "^PASS xprop" run.log || fail "see the lines above"

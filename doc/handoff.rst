@@ -1,0 +1,214 @@
+Hand-off views
+==============
+
+Chip integration gets ``batara_lct`` as a hard block. ``make handoff`` writes
+its views from the final database (``6_final.odb``) into ``build/handoff``,
+and ``make checks`` holds the block to the targets that the sign-off command
+does not measure. Every view is written by a script in ``flow/scripts`` from
+the database alone, so the views of one run always belong together.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+     - checked by
+   * - ``batara_lct.gds``
+     - layout, a copy of ``6_final.gds``
+     - ``cp``
+     - sign-off (DRC, LVS)
+   * - ``batara_lct.lef``
+     - abstract with every reserved Metal5 track left open
+     - ``handoff_lef.tcl``
+     - ``targets.py abstract`` before the file is kept
+   * - ``batara_lct_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - timing models, one for each corner
+     - ``handoff_lib.tcl``
+     - ``targets.py views``
+   * - ``batara_lct.v``
+     - netlist without physical cells (fill, decap, taps)
+     - ``handoff_netlist.tcl``
+     - ``make checks`` (scan shift, four-state simulation)
+   * - ``batara_lct.pg.v``
+     - netlist with every cell and the supply connections
+     - ``handoff_netlist.tcl``
+     - not checked
+   * - ``batara_lct.spef``
+     - extracted parasitics, nominal
+     - ``handoff_spef.tcl``
+     - every driver with a load is annotated
+   * - ``batara_lct.func.sdc``, ``batara_lct.shift.sdc``
+     - constraints of each mode, standalone
+     - ``handoff_sdc.tcl``
+     - every name matches exactly one object, and ``targets.py views``
+   * - ``batara_lct.pins.csv``
+     - pin order, a copy of the floorplan's ``pin_order.csv``
+     - ``floorplan.py``
+     - ``targets.py pins`` before the copy
+   * - ``build/checks/rules.rpt``
+     - violations of each manufacturability rule
+     - ``rules_check.tcl``
+     - fails unless all three rules are judged and read zero
+
+The abstract is the flow's ``write_abstract_lef -bloat_occupied_layers``,
+which covers each used layer with one obstruction. On Metal5 that single
+obstruction would also close the chip's tracks, so the script replaces it by
+full-width bands between the reserved tracks. Each band stops half a chip
+wire and the Metal5 spacing short of a reserved track (0.34 um on either
+side of a 1.26 + 1.68 n um track), so a chip wire fits on the track and on
+no other. Note that the TopMetal1 obstruction also covers the supply pins,
+which the chip reaches from TopMetal2 through its own vias.
+
+The constraints source sign-off's port-budget procedures
+(``at_mean_arrival``), which the chip does not have. ``handoff_sdc.tcl``
+therefore reads each mode's SDC on the final database with the tree built
+and writes it out again with ``write_sdc``. Port delays then carry a
+``-reference_pin`` on the register whose clock arrival is nearest the mean at
+the slow corner. These pins are named as in the block's own netlist, so a
+chip-level SDC must put the instance path in front of them.
+
+Timing models
+-------------
+
+Each model is written in an OpenROAD session of its own with only its
+corner's Liberty loaded. With several corners in one session the fast model
+takes the slow corner's clock-to-output and hides hold misses at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - standard cells
+     - SRAMs
+   * - ``slow``
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+   * - ``fast``
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+   * - ``typ``
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+
+The kit has no fast SRAM view at -40 C, so the fast model pairs the cells at
+-40 C with the SRAMs at -55 C.
+
+All three models come from the functional constraints, with two changes
+made in a run-time copy. The driving cells of ``clk`` and ``s_axi_aclk`` are
+removed, because ``write_timing_model`` would otherwise count them into
+every arc (about 25 ps) and the chip would read hold better than it is. The
+SDC's 5% derates never reach the model. We wrote the model of the test
+database below once with and once without them and got the same arcs, and
+the clock-to-output of ``tx_valid`` (5.25 ns at the slow corner) matched a
+full timing run without derates to 20 ps. The chip must therefore apply its
+own on-chip variation to the instance.
+
+Parasitics
+----------
+
+The platform has a single extraction rules file (``rcx_patterns.rules``,
+which links to ``IHP_rcx_patterns.rules``) with one process model, so
+``handoff_spef.tcl`` writes one nominal SPEF. No corner of the wiring is
+claimed. Sign-off derives its own slow and fast wiring from the same rules,
+and the chip must do the same for its own analysis. The timing models and
+the hand-off SDC are made with this nominal SPEF at every corner.
+
+On a database that is not routed, ``HANDOFF_PARASITICS=estimate`` writes
+``batara_lct.estimated.spef`` from placement in its place. That setting is
+only for testing the scripts, and its views must not be handed off.
+
+Own checks
+----------
+
+``make checks`` runs the checks below on the same database and hand-off
+folder. Each writes ``build/checks/NAME.log``, prints its last line, and
+fails when it cannot run (a missing tool, file or document section, an
+unparsed line, or a time-out). ``make signoff`` runs them after the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - ``rules``
+     - the rules report on the final database reads zero on all three rules,
+       and every rule is judged (clock trunks routed, padded cells placed)
+   * - ``scan_shift``
+     - a random pattern shifts through each of the eight chains of
+       ``batara_lct.v`` in exactly its length, and chains are balanced
+       within 2%
+   * - ``xprop_rtl``, ``xprop_netlist``
+     - in Icarus, no control output is unknown from the second cycle of reset
+       on, in the RTL and in ``batara_lct.v``
+   * - ``utilization``
+     - core and macro areas as ``floorplan.json`` sized them, starting
+       utilization within 1% below 52%, and the placed utilization printed
+   * - ``clocks``
+     - the clock tree targets of the floorplan document, read from its
+       table, one corner in each OpenROAD session
+   * - ``bench``
+     - ``tx_words_per_cycle`` and ``rx_words_per_cycle`` equal to 2.000 and
+       ``grant_to_tx_cycles`` at most 7, from the workload run in the
+       sign-off report, which must have been run on this checkout's RTL and
+       bench
+   * - ``pins``
+     - pin edges, layers, places and order against ``floorplan.json``, and
+       the pin order file against both
+   * - ``abstract``
+     - no Metal5 shape of the LEF lies on a reserved track, and no other
+       Metal5 track is left open
+   * - ``views``
+     - the LEF, the netlist and the three models have the floorplan's ports
+       and directions, each model is characterised at its corner, and each
+       SDC stands alone with its mode's clock period
+
+``make checks-fail`` runs ``tests/own_checks_fail.sh``, which gives each check
+its bad inputs from ``tests/cases`` (a closed abstract, a stale bench report,
+a broken scan chain, an undriven ``tx_valid``, a removed track obstruction
+and so on). A case counts only when the check fails with the expected
+reason. The script lists each case and fails if any check passes.
+
+What has been run
+-----------------
+
+The scripts were tested on the clock-tree database (``4_cts.odb``) of a flow
+run from ``a6523f2`` with estimated parasitics, because no routed database
+existed yet. Every view was written, and ``targets.py views`` found the same
+281 signal ports in the floorplan, the LEF, the netlist and all three models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``4_cts.odb``
+   * - rules
+     - fails: tracks 0 and padding 0, but none of the 528 clock trunks is
+       routed, so the first rule is not judged
+   * - scan_shift
+     - passes, 8 chains of 1,137 to 1,138 flip-flops
+   * - xprop_rtl, xprop_netlist
+     - pass, 1,500 cycles and 1,478 beats each
+   * - utilization
+     - passes, 51.73% starting and 54.78% placed utilization
+   * - clocks
+     - fails: ``clk`` skew 0.751 ns at the slow corner (limit 0.73), and
+       mean ``s_axi_aclk`` less mean ``clk`` -0.146 ns at the fast corner
+       (limit 0.10), on estimated wires
+   * - bench
+     - passes with 2.000, 2.000 and 5 from a bench run of the current RTL
+       and bench, and failed as stale on an earlier report once the bench
+       files had changed
+   * - pins, abstract, views
+     - pass
+   * - checks-fail
+     - all 16 cases failed with the expected reason
+
+Not run yet: the GDS copy, extraction on a routed database, every view and
+check on ``6_final.odb``, and the rules report's first rule on routed clock
+trunks. The timing models have not been read into a chip-level timing run,
+and the power netlist has not been checked.

@@ -1,0 +1,94 @@
+# Hand-off views of batara_lct, written from the final database into build/handoff
+
+FLOW_HOME ?= /opt/orfs/flow
+RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PDK_ROOT ?= /opt/pdk
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_FLOORPLAN ?= $(RESULTS)/floorplan
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+
+# Timing models, constraints and the clock check read the SPEF. On a
+# database that is not routed yet, HANDOFF_PARASITICS = estimate writes a
+# SPEF estimated from placement under its own name in its place.
+HANDOFF_PARASITICS ?= extract
+
+HANDOFF_OPENROAD = timeout 4h openroad -no_init -no_splash -threads 3 -exit
+HANDOFF_CORNERS = slow fast typ
+HANDOFF_MODES = func shift
+HANDOFF_MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(CURDIR)/design.json)
+
+cell_lib_slow = sg13g2_stdcell_slow_1p08V_125C
+cell_lib_fast = sg13g2_stdcell_fast_1p32V_m40C
+cell_lib_typ = sg13g2_stdcell_typ_1p20V_25C
+sram_lib_slow = slow_1p08V_125C
+sram_lib_fast = fast_1p32V_m55C
+sram_lib_typ = typ_1p20V_25C
+handoff_libs = $(PLATFORM_DIR)/lib/$(cell_lib_$(1)).lib $(foreach m,$(HANDOFF_MACROS),$(SRAM_LIB_DIR)/$(m)_$(sram_lib_$(1)).lib)
+handoff_spef = $(HANDOFF_DIR)/batara_lct$(if $(filter estimate,$(HANDOFF_PARASITICS)),.estimated).spef
+ifeq ($(filter extract estimate,$(HANDOFF_PARASITICS)),)
+$(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS), not extract or estimate)
+endif
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+
+handoff-gds: $(HANDOFF_DIR)/batara_lct.gds
+handoff-lef: $(HANDOFF_DIR)/batara_lct.lef
+handoff-lib: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/batara_lct_$(c).lib)
+handoff-netlist: $(HANDOFF_DIR)/batara_lct.v $(HANDOFF_DIR)/batara_lct.pg.v
+handoff-spef: $(handoff_spef)
+handoff-sdc: $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/batara_lct.$(m).sdc)
+handoff-pins: $(HANDOFF_DIR)/batara_lct.pins.csv
+
+# Layout
+$(HANDOFF_DIR)/batara_lct.gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, checked for open reserved tracks before it is kept
+$(HANDOFF_DIR)/batara_lct.lef: $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$< HANDOFF_LEF=$@.new $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl >$@.log 2>&1 || (tail -20 $@.log; false)
+	python3 scripts/targets.py abstract --lef $@.new --odb $<
+	mv $@.new $@
+
+# Netlists
+$(HANDOFF_DIR)/batara_lct.v $(HANDOFF_DIR)/batara_lct.pg.v &: $(HANDOFF_ODB) flow/scripts/handoff_netlist.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$< HANDOFF_NETLIST=$(HANDOFF_DIR)/batara_lct.v HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/batara_lct.pg.v \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_netlist.tcl >$(HANDOFF_DIR)/batara_lct.v.log 2>&1 || \
+	  (tail -20 $(HANDOFF_DIR)/batara_lct.v.log; rm -f $(HANDOFF_DIR)/batara_lct.v $(HANDOFF_DIR)/batara_lct.pg.v; false)
+
+# Parasitics
+# The platform has one extraction rules file with one process model, so one
+# nominal SPEF serves every corner.
+$(handoff_spef): $(HANDOFF_ODB) flow/scripts/handoff_spef.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$< HANDOFF_SPEF=$@ HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  HANDOFF_LIBS="$(call handoff_libs,slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_spef.tcl >$@.log 2>&1 || (tail -20 $@.log; rm -f $@; false)
+
+# Constraints by mode, standalone, read at the slow corner
+$(HANDOFF_DIR)/batara_lct.%.sdc: $(HANDOFF_ODB) flow/constraints/%.sdc flow/scripts/handoff_sdc.tcl $(handoff_spef)
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$< HANDOFF_MODE=$* HANDOFF_MODE_SDC=flow/constraints/$*.sdc HANDOFF_SDC=$@ \
+	  HANDOFF_LIBS="$(call handoff_libs,slow)" HANDOFF_SPEF=$(handoff_spef) \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl >$@.log 2>&1 || (tail -20 $@.log; rm -f $@; false)
+
+# Timing models, one session a corner, from the functional constraints
+$(HANDOFF_DIR)/batara_lct_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/batara_lct.func.sdc flow/scripts/handoff_lib.tcl $(handoff_spef)
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_LIB=$@ HANDOFF_SDC=$(HANDOFF_DIR)/batara_lct.func.sdc \
+	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(handoff_spef) \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_lib.tcl >$@.log 2>&1 || (tail -20 $@.log; rm -f $@; false)
+
+# Pin order, held to the floorplan and the database first
+$(HANDOFF_DIR)/batara_lct.pins.csv: $(HANDOFF_FLOORPLAN)/pin_order.csv $(HANDOFF_FLOORPLAN)/floorplan.json $(HANDOFF_ODB)
+	@mkdir -p $(@D)
+	python3 scripts/targets.py pins --odb $(HANDOFF_ODB) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json --pin-order $<
+	cp $< $@

@@ -1,0 +1,60 @@
+# Abstract of batara_lct with the chip's Metal5 tracks left open
+# The flow's abstract covers every occupied layer with one obstruction. On
+# Metal5 that would close the reserved tracks, so the Metal5 obstruction is
+# replaced by the bands between them, each kept a chip wire's spacing off.
+
+read_db $::env(HANDOFF_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set metal5 [$tech findLayer Metal5]
+
+# Reserved tracks
+set every [odb::dbIntProperty_find $block reserved_track_every]
+set phase [odb::dbIntProperty_find $block reserved_track_phase]
+set grid [$block findTrackGrid $metal5]
+if {$every == "NULL" || $phase == "NULL" || $grid == "NULL"} {
+  error "handoff_lef: the reserved Metal5 tracks are not set up on $::env(HANDOFF_ODB)"
+}
+lassign [$grid getGridPatternY 0] origin count step
+set die [$block getDieArea]
+set reserved {}
+for {set index [$phase getValue]} {$index < $count} {incr index [$every getValue]} {
+  lappend reserved [expr {$origin + $index * $step}]
+}
+
+# Bands between the reserved tracks
+# Spacing is looked up for the whole gap, which is never less than for the
+# band left in it.
+set half_wire [expr {[$metal5 getWidth] / 2}]
+set length [$die dx]
+set edges [concat [list [$die yMin]] $reserved [list [$die yMax]]]
+set bands {}
+for {set i 1} {$i < [llength $edges]} {incr i} {
+  set low [lindex $edges [expr {$i - 1}]]
+  set high [lindex $edges $i]
+  set keep [expr {$half_wire + [$metal5 getSpacing [expr {$high - $low}] $length]}]
+  set bottom [expr {$i == 1 ? $low : $low + $keep}]
+  set top [expr {$i == [llength $edges] - 1 ? $high : $high - $keep}]
+  if {$top > $bottom} {
+    lappend bands [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
+      [expr {double($bottom) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double($top) / $dbu}]]
+  }
+}
+
+# Abstract, then its Metal5 obstruction
+set scratch $::env(HANDOFF_LEF).full
+write_abstract_lef -bloat_occupied_layers $scratch
+set handle [open $scratch]
+set text [read $handle]
+close $handle
+file delete $scratch
+set pattern {(\n    LAYER Metal5 ;\n)     RECT [^\n]*;\n}
+if {[regexp -all $pattern $text] != 1} {
+  error "handoff_lef: the abstract has no single Metal5 obstruction to replace"
+}
+regsub $pattern $text "\\1[string map {\\ \\\\ & \\&} [join $bands \n]]\n" text
+set handle [open $::env(HANDOFF_LEF) w]
+puts -nonewline $handle $text
+close $handle
+puts "handoff_lef: [llength $bands] Metal5 bands around [llength $reserved] reserved tracks"

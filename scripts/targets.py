@@ -1,0 +1,859 @@
+#!/usr/bin/env python3
+"""Targets of batara_lct that the sign-off command does not measure."""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+PLATFORM = FLOW_HOME / "platforms" / "ihp-sg13g2"
+TECH_LEF = PLATFORM / "lef" / "sg13g2_tech.lef"
+SRAM_LIB = PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
+
+UTILIZATION_TOLERANCE = 0.01
+AREA_TOLERANCE = 0.001
+PIN_TOLERANCE_UM = 0.005
+CLOCKS = ("clk", "s_axi_aclk")
+CORNERS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
+}
+
+# Workload figures against the specification's throughput and grant latency
+WORDS_PER_CYCLE = 2.0
+GRANT_TO_TX_CYCLES = 7
+
+FLOORPLAN_DOC = ROOT / "doc" / "floorplan.rst"
+SRAM_COUNT = 8
+
+
+class Fail(Exception):
+    pass
+
+
+def openroad(script, env, timeout=1800):
+    """Run a Tcl script in its own session from the checkout; it must write the file env['TARGETS_OUT']."""
+    with tempfile.TemporaryDirectory() as folder:
+        tcl = Path(folder) / "session.tcl"
+        out = Path(folder) / "out.txt"
+        tcl.write_text(script)
+        env = dict(os.environ, TARGETS_OUT=str(out), **env)
+        try:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "3", "-exit", str(tcl)],
+                                    cwd=ROOT, env=env, capture_output=True, text=True, timeout=timeout)
+        except FileNotFoundError:
+            raise Fail("openroad is not installed")
+        except subprocess.TimeoutExpired:
+            raise Fail("openroad timed out after %d s" % timeout)
+        if result.returncode != 0 or not out.exists():
+            raise Fail("openroad stopped (exit %d)\n%s" % (result.returncode, (result.stdout + result.stderr)[-2000:]))
+        return out.read_text()
+
+
+def existing(path, what):
+    if path is None or not Path(path).is_file():
+        raise Fail("no %s at %s" % (what, path))
+    return Path(path).resolve()
+
+
+def load_json(path, what):
+    try:
+        return json.loads(existing(path, what).read_text())
+    except json.JSONDecodeError as error:
+        raise Fail("%s %s is not JSON: %s" % (what, path, error))
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise Fail("unparsed value %r in %s" % (text, where))
+
+
+# Layout facts
+FACTS_TCL = r"""
+read_db $::env(TARGETS_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc um { value } { return [expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}] }
+set out [open $::env(TARGETS_OUT) w]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+puts $out "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  puts $out "inst [$master getType] [$inst getPlacementStatus] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "pin [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$bterm getName]"
+    }
+  }
+}
+set metal5 [$tech findLayer Metal5]
+set grid [$block findTrackGrid $metal5]
+set every [odb::dbIntProperty_find $block reserved_track_every]
+set phase [odb::dbIntProperty_find $block reserved_track_phase]
+if {$grid != "NULL" && $every != "NULL" && $phase != "NULL"} {
+  lassign [$grid getGridPatternY 0] origin count step
+  puts $out "tracks [um $origin] $count [um $step] [$every getValue] [$phase getValue] [um [$metal5 getWidth]]"
+}
+puts $out "end"
+close $out
+"""
+
+
+def layout_facts(odb):
+    text = openroad(FACTS_TCL, {"TARGETS_ODB": str(existing(odb, "database"))})
+    facts = {"insts": [], "pins": {}, "tracks": None}
+    lines = text.splitlines()
+    if not lines or lines[-1] != "end":
+        raise Fail("the layout report of %s is cut short" % odb)
+    for line in lines[:-1]:
+        words = line.split()
+        kind = words[0] if words else ""
+        if kind in ("die", "core") and len(words) == 5:
+            facts[kind] = [number(w, kind) for w in words[1:]]
+        elif kind == "inst" and len(words) == 8:
+            facts["insts"].append((words[1], words[2], [number(w, "inst") for w in words[3:7]], words[7]))
+        elif kind == "pin" and len(words) == 7:
+            facts["pins"].setdefault(words[6], []).append((words[1], [number(w, "pin") for w in words[2:6]]))
+        elif kind == "tracks" and len(words) == 7:
+            facts["tracks"] = [number(w, "tracks") for w in words[1:]]
+        else:
+            raise Fail("unparsed line in the layout report: %r" % line)
+    for key in ("die", "core"):
+        if key not in facts:
+            raise Fail("the layout report has no %s" % key)
+    return facts
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def union_area(boxes):
+    xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= x0 and b[2] >= x1)
+        covered, top = 0.0, None
+        for y0, y1 in spans:
+            if top is None or y0 > top:
+                covered += y1 - y0
+                top = y1
+            elif y1 > top:
+                covered += y1 - top
+                top = y1
+        total += covered * (x1 - x0)
+    return total
+
+
+def check_utilization(args):
+    plan = load_json(args.floorplan, "floorplan")
+    try:
+        planned = plan["utilization"]
+        target, starting = planned["target"], planned["actual"]
+        halo = plan["halo_um"]
+        planned_core = planned["core_area_um2"]
+        planned_macros = planned["macro_area_um2"]
+    except KeyError as error:
+        raise Fail("floorplan.json has no %s" % error)
+    facts = layout_facts(args.odb)
+    core = facts["core"]
+    macros = [i for i in facts["insts"] if i[0] == "BLOCK"]
+    cells = [i for i in facts["insts"] if i[0].startswith("CORE") and i[0] != "CORE_SPACER"]
+    unplaced = [i for i in cells if i[1] in ("NONE", "UNPLACED")]
+    if not macros or not cells:
+        raise Fail("%d macros and %d standard cells in %s" % (len(macros), len(cells), args.odb))
+    if unplaced:
+        raise Fail("%d standard cells are not placed, such as %s" % (len(unplaced), unplaced[0][3]))
+
+    core_area = area(core)
+    macro_area = sum(area(m[2]) for m in macros)
+    cell_area = sum(area(c[2]) for c in cells)
+    keepouts = [[max(m[2][0] - halo, core[0]), max(m[2][1] - halo, core[1]),
+                 min(m[2][2] + halo, core[2]), min(m[2][3] + halo, core[3])] for m in macros]
+    free_area = core_area - union_area(keepouts)
+
+    problems = []
+    if abs(core_area - planned_core) > AREA_TOLERANCE * planned_core:
+        problems.append("core of %.0f um2, the floorplan sized %.0f um2" % (core_area, planned_core))
+    if abs(macro_area - planned_macros) > AREA_TOLERANCE * planned_macros:
+        problems.append("macros of %.0f um2, the floorplan counted %.0f um2" % (macro_area, planned_macros))
+    if planned.get("cell_area_assumed", True):
+        problems.append("the floorplan was sized from an assumed cell area")
+    if not target - UTILIZATION_TOLERANCE <= starting <= target:
+        problems.append("starting utilization %.4f, target %.2f" % (starting, target))
+
+    print("starting utilization %.2f%% (target %.0f%%), from floorplan.json" % (100 * starting, 100 * target))
+    print("placed: standard cells %.0f um2, macros %.0f um2, core %.0f um2" % (cell_area, macro_area, core_area))
+    print("placed utilization %.2f%% (cells and macros over the core)" % (100 * (cell_area + macro_area) / core_area))
+    print("placed density %.2f%% (cells over the core less macros and %.0f um halos, %.0f um2)"
+          % (100 * cell_area / free_area, halo, free_area))
+    return problems
+
+
+# Clock tree targets, from the table in the floorplan document
+def rst_section(text, title, path):
+    lines = text.splitlines()
+    for i in range(len(lines) - 1):
+        if lines[i].strip() == title and re.fullmatch(r"-{3,}", lines[i + 1].strip()):
+            body = []
+            for j in range(i + 2, len(lines)):
+                if j + 1 < len(lines) and lines[j].strip() and re.fullmatch(r"[-=~^]{3,}", lines[j + 1].strip()):
+                    break
+                body.append(lines[j])
+            return body
+    raise Fail("%s has no section %r" % (path, title))
+
+
+def list_table(lines, path):
+    rows = []
+    for line in lines:
+        if line.strip() and not line[0].isspace():
+            break
+        if re.match(r"\s*\* - ", line):
+            rows.append([line.split("* - ", 1)[1].strip()])
+        elif re.match(r"\s+- ", line) and rows:
+            rows[-1].append(line.split("- ", 1)[1].strip())
+        elif rows and line.strip():
+            rows[-1][-1] += " " + line.strip()
+    if not rows or rows[0] != ["target", "limit"]:
+        raise Fail("the clock tree table of %s has no header row 'target, limit'" % path)
+    for row in rows[1:]:
+        if len(row) != 2:
+            raise Fail("unparsed row in the clock tree table of %s: %r" % (path, row))
+    return rows[1:]
+
+
+def clock_targets(path):
+    text = existing(path, "floorplan document").read_text()
+    lines = rst_section(text, "Clock trees", path)
+    table = [i for i, line in enumerate(lines) if line.strip() == ".. list-table::"]
+    if len(table) != 1:
+        raise Fail("the Clock trees section of %s holds %d tables, expected one" % (path, len(table)))
+    targets = {}
+    for target, limit in list_table(lines[table[0] + 1:], path):
+        clocks = re.findall(r"``(\w+)``", target)
+        single = re.fullmatch(r"(?:within )?(\d+(?:\.\d+)?) ns", limit)
+        span = re.fullmatch(r"(\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns", limit)
+        if target.startswith("mean insertion delay of") and single and clocks:
+            key, value = "insertion", (float(single.group(1)), clocks)
+        elif target.startswith("skew of") and single and clocks:
+            key, value = "skew", (float(single.group(1)), clocks)
+        elif target.startswith("mean ``s_axi_aclk`` arrival less mean ``clk`` arrival") and single:
+            corners = re.findall(r"\b(slow|fast|typ)\b", target) or ["slow"]
+            key, value = "offset", (float(single.group(1)), corners)
+        elif target.startswith("SRAM clock pins ahead of the mean ``clk`` arrival") and span:
+            key, value = "sram_lead", (float(span.group(1)), float(span.group(2)))
+        else:
+            raise Fail("unparsed row in the clock tree table of %s: %r, %r" % (path, target, limit))
+        if key in targets:
+            raise Fail("the clock tree table of %s gives %s twice" % (path, key))
+        targets[key] = value
+    for key in ("insertion", "skew", "offset", "sram_lead"):
+        if key not in targets:
+            raise Fail("the clock tree table of %s has no %s row" % (path, key))
+    return targets
+
+
+# Clock arrivals at one corner
+CLOCK_TCL = r"""
+read_db $::env(TARGETS_ODB)
+foreach lib $::env(TARGETS_LIBS) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(TARGETS_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set out [open $::env(TARGETS_OUT) w]
+
+# Parasitics
+# A routed database is extracted with the platform's rules, and a placed one
+# is estimated from placement.
+source $::env(TARGETS_RC)
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$::env(TARGETS_SPEF) != ""} {
+  read_spef $::env(TARGETS_SPEF)
+  puts $out "parasitics $::env(TARGETS_SPEF)"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(TARGETS_RULES)
+  set spef [file rootname $::env(TARGETS_OUT)].spef
+  write_spef $spef
+  read_spef $spef
+  puts $out "parasitics extracted"
+} else {
+  estimate_parasitics -placement
+  puts $out "parasitics estimated"
+}
+
+# Arrivals without on-chip variation
+foreach type {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $type
+  set_timing_derate -late 1.0 $type
+}
+
+# Register clock pins
+# Clock gates drive a clock of their own and are no sinks of the tree.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+      if {[llength [get_property $output clocks]] > 0} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    puts $out "register $name [get_property $pin arrival_max_rise] [get_full_name $pin]"
+  }
+}
+
+# SRAM clock pins
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set terminal [[$iterm getMTerm] getName]
+    if {[lsearch {A_CLK B_CLK} $terminal] < 0} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$terminal]
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    puts $out "macro [join [concat - [lsort $clocks]] ,] [get_property $pin arrival_max_rise] [get_full_name $pin]"
+  }
+}
+puts $out "end"
+close $out
+"""
+
+
+def arrival(text, pin):
+    value = number(text, "the clock report at %s" % pin)
+    if value != value or abs(value) == float("inf"):
+        raise Fail("no clock arrives at %s" % pin)
+    return value
+
+
+def clock_sinks(args, corner):
+    cell_lib, sram_suffix = CORNERS[corner]
+    design = load_json(ROOT / "design.json", "design")
+    libs = [PLATFORM / "lib" / cell_lib] + [SRAM_LIB / ("%s_%s.lib" % (m, sram_suffix)) for m in design.get("macros", [])]
+    env = {
+        "TARGETS_ODB": str(existing(args.odb, "database")),
+        "TARGETS_LIBS": " ".join(str(existing(lib, "timing library")) for lib in libs),
+        "TARGETS_SDC": str(existing(args.sdc, "constraints")),
+        "TARGETS_RC": str(existing(PLATFORM / "setRC.tcl", "wire RC settings")),
+        "TARGETS_RULES": str(existing(PLATFORM / "rcx_patterns.rules", "extraction rules")),
+        "TARGETS_SPEF": str(existing(args.spef, "parasitics")) if args.spef else "",
+    }
+    lines = openroad(CLOCK_TCL, env).splitlines()
+    if not lines or lines[-1] != "end":
+        raise Fail("the clock report at the %s corner is cut short" % corner)
+    parasitics = None
+    registers = {}
+    macros = []
+    for line in lines[:-1]:
+        words = line.split()
+        if len(words) == 2 and words[0] == "parasitics":
+            parasitics = words[1]
+        elif len(words) == 4 and words[0] == "register":
+            registers.setdefault(words[1], []).append((arrival(words[2], words[3]), words[3]))
+        elif len(words) == 4 and words[0] == "macro":
+            macros.append((words[1].split(",")[1:], arrival(words[2], words[3]), words[3]))
+        else:
+            raise Fail("unparsed line in the clock report: %r" % line)
+    if parasitics is None:
+        raise Fail("the clock report at the %s corner names no parasitics" % corner)
+    return parasitics, registers, macros
+
+
+def check_clocks(args):
+    targets = clock_targets(args.doc)
+    max_insertion, insertion_clocks = targets["insertion"]
+    max_skew, skew_clocks = targets["skew"]
+    max_offset, offset_corners = targets["offset"]
+    low, high = targets["sram_lead"]
+    clocks = sorted(set(insertion_clocks) | set(skew_clocks), key=lambda c: c != "clk")
+    print("targets from %s: mean insertion %.2f ns, skew %.2f ns, s_axi_aclk less clk within %.2f ns, SRAM lead %.1f to %.1f ns"
+          % (args.doc, max_insertion, max_skew, max_offset, low, high))
+
+    # Each corner in a session of its own
+    problems = []
+    means = {}
+    macros = {}
+    print("%-6s %-11s %9s %8s %8s %8s %8s  %s" % ("corner", "clock", "registers", "min", "mean", "max", "skew", "latest register"))
+    for corner in ("slow", "fast"):
+        parasitics, registers, macros[corner] = clock_sinks(args, corner)
+        for clock in clocks:
+            if not registers.get(clock):
+                raise Fail("%s corner: no register is clocked by %s" % (corner, clock))
+            latencies = [value for value, _ in registers[clock]]
+            early, late = min(latencies), max(registers[clock])
+            mean = sum(latencies) / len(latencies)
+            skew = late[0] - early
+            means[corner, clock] = mean
+            print("%-6s %-11s %9d %8.3f %8.3f %8.3f %8.3f  %s" % (
+                corner, clock, len(latencies), early, mean, late[0], skew, late[1]))
+            if early <= 0.0:
+                problems.append("%s %s: a register is clocked at %.3f ns, so no tree is built" % (corner, clock, early))
+            if corner == "slow" and clock in insertion_clocks and mean > max_insertion:
+                problems.append("%s %s: mean insertion delay %.3f ns, limit %.2f ns" % (corner, clock, mean, max_insertion))
+            if corner == "slow" and clock in skew_clocks and skew > max_skew:
+                problems.append("%s %s: skew %.3f ns, limit %.2f ns" % (corner, clock, skew, max_skew))
+        offset = means[corner, "s_axi_aclk"] - means[corner, "clk"]
+        print("%-6s mean s_axi_aclk less mean clk %+.3f ns, parasitics %s" % (corner, offset, parasitics))
+        if corner in offset_corners and abs(offset) > max_offset:
+            problems.append("%s: mean s_axi_aclk arrival %+.3f ns from the mean clk arrival, limit %.2f ns"
+                            % (corner, offset, max_offset))
+
+    # SRAM clock pins, judged at the slow corner
+    print("%-6s %-40s %8s %8s" % ("corner", "SRAM clock pin", "arrival", "lead"))
+    for corner in ("slow", "fast"):
+        if not macros[corner]:
+            raise Fail("%s corner: no SRAM clock pin (A_CLK, B_CLK) found" % corner)
+        for clocks_at_pin, value, pin in macros[corner]:
+            lead = means[corner, "clk"] - value
+            print("%-6s %-40s %8.3f %8.3f" % (corner, pin, value, lead))
+            if corner != "slow":
+                continue
+            if clocks_at_pin != ["clk"]:
+                problems.append("%s is clocked by %s, not by clk alone" % (pin, ", ".join(clocks_at_pin) or "no clock"))
+            elif not low <= lead <= high:
+                problems.append("%s is %.3f ns ahead of the mean clk arrival, target %.1f to %.1f ns" % (pin, lead, low, high))
+    instances = {pin.rsplit("/", 1)[0] for _, _, pin in macros["slow"]}
+    if len(instances) != SRAM_COUNT:
+        problems.append("SRAM clock pins on %d instances, %d expected" % (len(instances), SRAM_COUNT))
+    return problems
+
+
+# Workload figures
+# The bench prints them as FIGURE lines in the workload run, and the sign-off
+# command records them in report.json under the same names with "bench_" in
+# front.
+def newest_bench_report():
+    reports = []
+    for path in glob.glob(str(ROOT / "build" / "signoff*" / "report.json")) + glob.glob(str(ROOT / "build" / "signoff" / "*" / "report.json")):
+        try:
+            if "bench" in json.loads(Path(path).read_text()).get("checks", {}):
+                reports.append(Path(path))
+        except json.JSONDecodeError:
+            continue
+    if not reports:
+        raise Fail("no sign-off report with a bench run under build/signoff*")
+    return max(reports, key=lambda p: p.stat().st_mtime)
+
+
+def stale_inputs(report, path):
+    """Inputs of the report that differ from this checkout, and sources it did not record."""
+    recorded = report.get("inputs")
+    if not isinstance(recorded, dict) or not recorded:
+        return ["%s records no input files, so it cannot be matched to this checkout" % path]
+    problems = []
+    for name, digest in sorted(recorded.items()):
+        source = ROOT / name
+        if not source.is_file():
+            problems.append("%s was run on %s, which this checkout does not have" % (path, name))
+        elif hashlib.sha256(source.read_bytes()).hexdigest() != digest:
+            problems.append("%s was run on another version of %s" % (path, name))
+    design = load_json(ROOT / "design.json", "design")
+    for name in design.get("files", []) + design.get("bench", {}).get("files", []):
+        if name not in recorded:
+            problems.append("%s does not record %s" % (path, name))
+    return problems
+
+
+def check_bench(args):
+    path = Path(args.report) if args.report else newest_bench_report()
+    report = load_json(path, "sign-off report")
+    bench = report.get("checks", {}).get("bench")
+    if bench is None:
+        raise Fail("%s has no bench check" % path)
+    figures = report.get("figures", {})
+
+    def figure(name):
+        if name not in figures:
+            raise Fail("%s has no figure %s: the workload run printed no FIGURE %s line"
+                       % (path, name, name[len("bench_"):]))
+        value = figures[name]
+        if not isinstance(value, (int, float)) or isinstance(value, bool):
+            raise Fail("%s in %s is %r, not a number" % (name, path, value))
+        return float(value)
+
+    problems = []
+    if bench.get("status") != "pass":
+        problems.append("the bench check is %s" % bench.get("status"))
+    print("report %s (bench %s)" % (path, bench.get("status")))
+    for direction in ("tx", "rx"):
+        name = "bench_%s_words_per_cycle" % direction
+        value = figure(name)
+        print("%-28s %6.3f  target %.3f" % (name, value, WORDS_PER_CYCLE))
+        if round(value, 3) != WORDS_PER_CYCLE:
+            problems.append("%s is %.3f words per cycle, target %.3f" % (name, value, WORDS_PER_CYCLE))
+    name = "bench_grant_to_tx_cycles"
+    value = figure(name)
+    print("%-28s %6.1f  at most %d" % (name, value, GRANT_TO_TX_CYCLES))
+    if value > GRANT_TO_TX_CYCLES:
+        problems.append("%s is %.1f cycles, target at most %d" % (name, value, GRANT_TO_TX_CYCLES))
+    problems += stale_inputs(report, path)
+    return problems
+
+
+# Pin order
+def pin_centre(shapes):
+    layer, box = shapes[0]
+    return layer, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_pins(args):
+    plan = load_json(args.floorplan, "floorplan")
+    planned = plan.get("pins")
+    if not planned:
+        raise Fail("floorplan.json lists no pins")
+    facts = layout_facts(args.odb)
+    die = facts["die"]
+    problems = []
+    by_edge = {}
+    for pin in planned:
+        try:
+            by_edge.setdefault(pin["edge"], []).append(pin)
+            name, layer, x, y = pin["name"], pin["layer"], pin["x"], pin["y"]
+        except KeyError as error:
+            raise Fail("a pin of floorplan.json has no %s" % error)
+        shapes = facts["pins"].get(name)
+        if not shapes:
+            problems.append("%s is not placed" % name)
+            continue
+        found_layer, cx, cy = pin_centre(shapes)
+        along = cx if pin["edge"] in ("south", "north") else cy
+        planned_along = x if pin["edge"] in ("south", "north") else y
+        edge_of = {"south": shapes[0][1][1] == die[1], "north": shapes[0][1][3] == die[3],
+                   "west": shapes[0][1][0] == die[0], "east": shapes[0][1][2] == die[2]}
+        if not edge_of[pin["edge"]]:
+            problems.append("%s is not on the %s edge" % (name, pin["edge"]))
+        if found_layer != layer:
+            problems.append("%s is on %s, planned %s" % (name, found_layer, layer))
+        if abs(along - planned_along) > PIN_TOLERANCE_UM:
+            problems.append("%s at %.3f um along the %s edge, planned %.3f um" % (name, along, pin["edge"], planned_along))
+        pin["found"] = along
+    for edge, pins in sorted(by_edge.items()):
+        ordered = [p["name"] for p in sorted(pins, key=lambda p: p["index"])]
+        placed = [p["name"] for p in sorted((p for p in pins if "found" in p), key=lambda p: p["found"])]
+        if placed != [n for n in ordered if n in placed]:
+            first = next(a for a, b in zip(placed, [n for n in ordered if n in placed]) if a != b)
+            problems.append("%s edge out of order from %s" % (edge, first))
+        print("%-5s %3d pins planned, %3d placed" % (edge, len(ordered), len(placed)))
+    supply = {"VDD", "VSS"}
+    extra = sorted(set(facts["pins"]) - {p["name"] for p in planned} - supply)
+    if extra:
+        problems.append("%d ports without a planned place, such as %s" % (len(extra), extra[0]))
+    if args.pin_order:
+        problems += check_pin_order_file(args.pin_order, planned)
+    return problems
+
+
+def check_pin_order_file(path, planned):
+    lines = existing(path, "pin order").read_text().splitlines()
+    header = "edge,index,pin,direction,layer,x_um,y_um"
+    if not lines or lines[0] != header:
+        raise Fail("%s does not start with %s" % (path, header))
+    rows = []
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 7:
+            raise Fail("unparsed line in %s: %r" % (path, line))
+        rows.append((fields[0], int(number(fields[1], path)), fields[2], fields[3], fields[4],
+                     number(fields[5], path), number(fields[6], path)))
+    wanted = [(p["edge"], p["index"], p["name"], p["direction"], p["layer"], p["x"], p["y"]) for p in planned]
+    problems = []
+    if len(rows) != len(wanted):
+        problems.append("%s has %d pins, the floorplan %d" % (path, len(rows), len(wanted)))
+    for row, pin in zip(rows, wanted):
+        if row[:5] != pin[:5] or abs(row[5] - pin[5]) > 1e-3 or abs(row[6] - pin[6]) > 1e-3:
+            problems.append("%s differs from the floorplan at %s" % (path, pin[2]))
+            break
+    return problems
+
+
+# Abstract
+def metal5_spacing():
+    """Metal5 spacing table of the technology LEF, as (widths, lengths, rows)."""
+    text = existing(TECH_LEF, "technology LEF").read_text()
+    layer = re.search(r"^LAYER Metal5\b(.*?)^END Metal5", text, re.S | re.M)
+    table = layer and re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", layer.group(1))
+    if not table:
+        raise Fail("no Metal5 spacing table in %s" % TECH_LEF)
+    words = table.group(1).split()
+    first = words.index("WIDTH")
+    lengths = [number(w, "spacing table") for w in words[:first]]
+    rows = []
+    for chunk in " ".join(words[first:]).split("WIDTH")[1:]:
+        values = [number(w, "spacing table") for w in chunk.split()]
+        if len(values) != len(lengths) + 1:
+            raise Fail("unparsed Metal5 spacing row %r" % chunk)
+        rows.append((values[0], values[1:]))
+    return lengths, rows
+
+
+def spacing(table, width, length):
+    lengths, rows = table
+    row = [r for w, r in rows if width >= w][-1]
+    return [s for l, s in zip(lengths, row) if length >= l][-1]
+
+
+def check_abstract(args):
+    facts = layout_facts(args.odb)
+    if facts["tracks"] is None:
+        raise Fail("%s has no reserved Metal5 tracks set up" % args.odb)
+    origin, count, step, every, phase, wire = facts["tracks"]
+    tracks = [origin + i * step for i in range(int(count))]
+    reserved = tracks[int(phase)::int(every)]
+    die = facts["die"]
+    if die[0] != 0 or die[1] != 0:
+        raise Fail("the die of %s does not start at 0 0, so the abstract's coordinates cannot be compared" % args.odb)
+    table = metal5_spacing()
+
+    text = existing(args.lef, "abstract").read_text()
+    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M)
+    if not macro:
+        raise Fail("%s holds no MACRO" % args.lef)
+    if not re.search(r"^\s*OBS\b", macro.group(2), re.M):
+        raise Fail("%s has no OBS section" % args.lef)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(2), re.M)
+    if not size:
+        raise Fail("%s has no SIZE" % args.lef)
+    problems = []
+    width, height = number(size.group(1), args.lef), number(size.group(2), args.lef)
+    if abs(width - die[2]) > 1e-3 or abs(height - die[3]) > 1e-3:
+        problems.append("SIZE %.3f BY %.3f, the die is %.3f by %.3f um" % (width, height, die[2], die[3]))
+
+    # Metal5 shapes against the reserved tracks
+    layer = None
+    section = None
+    shapes = 0
+    covered = []
+    for line in macro.group(2).splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("PIN", "OBS"):
+            layer = None
+            section = words[0]
+        elif words[0] == "POLYGON" and layer == "Metal5":
+            raise Fail("%s has a Metal5 polygon, which this check does not read" % args.lef)
+        elif words[0] == "RECT" and layer == "Metal5":
+            if len(words) != 5:
+                raise Fail("unparsed line in %s: %r" % (args.lef, line))
+            x0, y0, x1, y1 = (number(w, args.lef) for w in words[1:])
+            shapes += 1
+            keep = wire / 2 + spacing(table, min(x1 - x0, y1 - y0), x1 - x0)
+            for y in reserved:
+                if y0 - keep < y - 1e-6 and y + 1e-6 < y1 + keep:
+                    problems.append("Metal5 shape %.3f %.3f %.3f %.3f lies within %.2f um of the reserved track at y = %.2f"
+                                    % (x0, y0, x1, y1, keep, y))
+                    break
+            if section == "OBS" and x0 <= 0 and x1 >= die[2]:
+                covered.append((y0, y1))
+    if shapes == 0:
+        problems.append("the abstract has no Metal5 shape, so Metal5 is left open everywhere")
+
+    # Every other Metal5 track is closed, or the chip could route over our wires
+    gaps = []
+    top = 0.0
+    for y0, y1 in sorted(covered):
+        if y0 > top:
+            gaps.append((top, y0))
+        top = max(top, y1)
+    if top < die[3]:
+        gaps.append((top, die[3]))
+    open_tracks = [y for y in tracks if y not in reserved and any(a < y < b for a, b in gaps)]
+    if open_tracks:
+        problems.append("%d Metal5 tracks other than the reserved ones are left open, the first at y = %.2f"
+                        % (len(open_tracks), open_tracks[0]))
+    print("%s: %d Metal5 shapes against %d reserved tracks (y = %.2f + %.2f n um), %d openings"
+          % (args.lef, shapes, len(reserved), reserved[0], step * every, len(gaps)))
+    if len(problems) > 5:
+        problems = problems[:5] + ["%d problems in all" % len(problems)]
+    return problems
+
+
+# Hand-off views
+LIBERTY_CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0), "typ": (1.20, 25.0)}
+SDC_PERIODS = {"func": 7.2727, "shift": 40.0}
+
+
+def lef_ports(path):
+    text = existing(path, "abstract").read_text()
+    ports = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s", text, re.S | re.M):
+        direction = re.search(r"DIRECTION (\w+) ;", body)
+        use = re.search(r"USE (\w+) ;", body)
+        if not direction or not use:
+            raise Fail("pin %s of %s has no DIRECTION or USE" % (name, path))
+        if use.group(1) == "SIGNAL":
+            ports[name] = direction.group(1).lower()
+    return ports
+
+
+def liberty_ports(path, corner):
+    text = existing(path, "timing model").read_text()
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*(\S+)\s*;", text, re.M)
+    temperature = re.search(r"^\s*nom_temperature\s*:\s*(\S+)\s*;", text, re.M)
+    if not voltage or not temperature:
+        raise Fail("%s has no nom_voltage or nom_temperature" % path)
+    problems = []
+    wanted = LIBERTY_CORNERS[corner]
+    found = (number(voltage.group(1), path), number(temperature.group(1), path))
+    if found != wanted:
+        problems.append("%s is characterised at %.2f V and %.0f C, the %s corner is %.2f V and %.0f C"
+                        % (path, found[0], found[1], corner, wanted[0], wanted[1]))
+    if not re.search(r'^\s*cell\s*\(\s*"?batara_lct"?\s*\)', text, re.M):
+        raise Fail("%s has no cell batara_lct" % path)
+    ports = {}
+    for name, direction in re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)\s*;', text):
+        ports[name] = direction
+    for name in ("VDD", "VSS"):
+        ports.pop(name, None)
+    timed = len(re.findall(r"timing_type\s*:\s*(?:setup_rising|rising_edge)\s*;", text))
+    if timed == 0:
+        problems.append("%s has no setup or clock-to-output arc" % path)
+    return ports, problems
+
+
+def netlist_ports(path):
+    text = existing(path, "netlist").read_text()
+    start = text.find("module batara_lct")
+    if start < 0:
+        raise Fail("%s holds no module batara_lct" % path)
+    ports = {}
+    for direction, high, low, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*;",
+                                                 text[start:text.index("endmodule", start)], re.M):
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports["%s[%d]" % (name, bit)] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+def check_views(args):
+    folder = Path(args.dir)
+    plan = load_json(args.floorplan, "floorplan")
+    planned = {p["name"]: p["direction"].lower() for p in plan.get("pins", [])}
+    if not planned:
+        raise Fail("floorplan.json lists no pins")
+    problems = []
+    views = {"floorplan.json": planned, "batara_lct.lef": lef_ports(folder / "batara_lct.lef"),
+             "batara_lct.v": netlist_ports(folder / "batara_lct.v")}
+    for corner in sorted(LIBERTY_CORNERS):
+        name = "batara_lct_%s.lib" % corner
+        views[name], found = liberty_ports(folder / name, corner)
+        problems += found
+
+    # Ports and directions
+    for name, ports in views.items():
+        missing = sorted(set(planned) - set(ports))
+        extra = sorted(set(ports) - set(planned))
+        turned = sorted(p for p in set(planned) & set(ports) if ports[p] != planned[p])
+        for what, names in (("lacks", missing), ("has unplanned", extra), ("turns round", turned)):
+            if names:
+                problems.append("%s %s %d ports, such as %s" % (name, what, len(names), names[0]))
+        print("%-24s %3d signal ports" % (name, len(ports)))
+
+    # Constraints stand alone
+    for mode, period in sorted(SDC_PERIODS.items()):
+        path = folder / ("batara_lct.%s.sdc" % mode)
+        text = existing(path, "constraints").read_text()
+        if re.search(r"^\s*source\s", text, re.M):
+            problems.append("%s sources a file" % path)
+        clock = re.search(r"^create_clock -name clk -period (\S+) ", text, re.M)
+        if not clock:
+            problems.append("%s creates no clock clk" % path)
+        elif abs(number(clock.group(1), path) - period) > 1e-4:
+            problems.append("%s gives clk a period of %s ns, the %s mode %.4f ns" % (path, clock.group(1), mode, period))
+        print("%-24s clk %s ns" % (path.name, clock.group(1) if clock else "none"))
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    checks = parser.add_subparsers(dest="check", required=True)
+
+    p = checks.add_parser("utilization", help="starting and placed utilization")
+    p.add_argument("--odb", required=True)
+    p.add_argument("--floorplan", required=True, help="floorplan.json of the same run")
+    p.set_defaults(run=check_utilization)
+
+    p = checks.add_parser("clocks", help="clock tree targets at the slow and fast corners")
+    p.add_argument("--odb", required=True, help="database from the clock tree on")
+    p.add_argument("--sdc", default=str(ROOT / "flow" / "constraints" / "func.sdc"), help="functional constraints")
+    p.add_argument("--spef", help="parasitics (default: extracted when routed, else estimated from placement)")
+    p.add_argument("--doc", default=str(FLOORPLAN_DOC), help="document with the clock tree table")
+    p.set_defaults(run=check_clocks)
+
+    p = checks.add_parser("bench", help="throughput and grant latency of the workload")
+    p.add_argument("--report", help="sign-off report.json (default: the newest with a bench run)")
+    p.set_defaults(run=check_bench)
+
+    p = checks.add_parser("pins", help="pin places and order against the floorplan")
+    p.add_argument("--odb", required=True)
+    p.add_argument("--floorplan", required=True)
+    p.add_argument("--pin-order", help="hand-off pin order file to compare as well")
+    p.set_defaults(run=check_pins)
+
+    p = checks.add_parser("abstract", help="reserved Metal5 tracks open in the LEF abstract")
+    p.add_argument("--lef", required=True)
+    p.add_argument("--odb", required=True, help="database the abstract was written from")
+    p.set_defaults(run=check_abstract)
+
+    p = checks.add_parser("views", help="ports, corners and modes of the hand-off views agree")
+    p.add_argument("--dir", required=True, help="hand-off folder")
+    p.add_argument("--floorplan", required=True)
+    p.set_defaults(run=check_views)
+
+    args = parser.parse_args()
+    try:
+        problems = args.run(args)
+    except Fail as error:
+        print("FAIL %s: %s" % (args.check, error))
+        sys.exit(1)
+    for problem in problems:
+        print("  " + problem)
+    print("%s %s" % ("FAIL" if problems else "PASS", args.check))
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,3 @@
+# Hand-off pin order with its first two pins swapped
+2{h;d}
+3G

@@ -1,0 +1,2 @@
+# tx_valid left undriven
+s/\.X(tx_valid));/.X(tx_valid_open));/

@@ -1,0 +1,142 @@
+#!/usr/bin/env bash
+# Each of the project's own checks on a bad input from tests/cases, which it must fail
+#
+# Usage: tests/own_checks_fail.sh ODB HANDOFF_DIR FLOORPLAN_DIR WORK [SPEF]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+[ $# -ge 4 ] || { echo "usage: $0 ODB HANDOFF_DIR FLOORPLAN_DIR WORK [SPEF]"; exit 2; }
+odb=$(realpath "$1")
+handoff=$(realpath "$2")
+netlist=$handoff/batara_lct.v
+floorplan=$(realpath "$3")
+work=$(realpath -m "$4")
+spef=${5:+$(realpath "$5")}
+limit=${CASE_TIMEOUT:-3600}
+
+[ -n "${RULES_LIBS:-}" ] || { echo "FAIL checks-fail: RULES_LIBS names no Liberty files"; exit 1; }
+for input in "$odb" "$netlist" "$handoff/batara_lct.lef" "$handoff/batara_lct_slow.lib" "$floorplan/floorplan.json" "$floorplan/pin_order.csv" ${spef:+"$spef"}; do
+  [ -f "$input" ] || { echo "FAIL checks-fail: no $input"; exit 1; }
+done
+rm -rf "$work"
+mkdir -p "$work"
+cd "$root"
+
+expected=()
+missed=()
+
+# A case passes when its check exits non-zero and prints the expected reason
+run_case() {
+  local name=$1 reason=$2
+  shift 2
+  local log=$work/$name.log
+  timeout "$limit" "$@" >"$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    missed+=("$name: the check passed")
+  elif [ $status -eq 124 ]; then
+    missed+=("$name: timed out after $limit s")
+  elif ! grep -Eq -- "$reason" "$log"; then
+    missed+=("$name: failed without /$reason/, see $log")
+  else
+    expected+=("$name: $(grep -Em1 -- "$reason" "$log" | sed 's/^ *//')")
+  fi
+}
+
+# A bad input made from a good one must differ from it
+derived() {
+  local name=$1 good=$2 bad=$3
+  if cmp -s "$good" "$bad"; then
+    missed+=("$name: the case changed nothing in $(basename "$good")")
+    return 1
+  fi
+}
+
+targets="python3 scripts/targets.py"
+spef_option=${spef:+--spef $spef}
+
+# Utilization
+run_case utilization_low "starting utilization 0\.4700" \
+  $targets utilization --odb "$odb" --floorplan "$cases/targets_utilization_low.json"
+
+# Clock trees
+run_case clocks_axi_late "mean s_axi_aclk arrival \+0\.[0-9]+ ns from the mean clk arrival" \
+  $targets clocks --odb "$odb" --sdc "$cases/clocks_axi_late.sdc" $spef_option
+run_case clocks_missing "no register is clocked by clk" \
+  $targets clocks --odb "$odb" --sdc "$cases/clocks_missing.sdc" $spef_option
+run_case clocks_no_table "Clock trees section of .* holds 0 tables" \
+  $targets clocks --odb "$odb" --doc "$cases/clocks_no_table.rst" $spef_option
+
+# Workload figures
+run_case bench_slow "bench_tx_words_per_cycle is 1\.800" \
+  $targets bench --report "$cases/targets_bench_slow.json"
+run_case bench_no_figures "no figure bench_rx_words_per_cycle" \
+  $targets bench --report "$cases/targets_bench_no_figures.json"
+run_case bench_stale "run on another version of design\.json" \
+  $targets bench --report "$cases/targets_bench_stale.json"
+
+# Pin order
+run_case pins_swapped "south edge out of order" \
+  $targets pins --odb "$odb" --floorplan "$cases/targets_pins_swapped.json"
+sed -f "$cases/targets_pin_order_swapped.sed" "$floorplan/pin_order.csv" >"$work/pin_order.csv"
+derived pin_order_swapped "$floorplan/pin_order.csv" "$work/pin_order.csv" &&
+  run_case pin_order_swapped "pin_order\.csv differs from the floorplan" \
+    $targets pins --odb "$odb" --floorplan "$floorplan/floorplan.json" --pin-order "$work/pin_order.csv"
+
+# Abstract
+run_case abstract_closed "lies within .* of the reserved track" \
+  $targets abstract --lef "$cases/targets_abstract_closed.lef" --odb "$odb"
+run_case abstract_open "Metal5 tracks other than the reserved ones are left open" \
+  $targets abstract --lef "$cases/targets_abstract_open.lef" --odb "$odb"
+
+# Hand-off views
+mkdir -p "$work/views"
+cp "$handoff"/batara_lct.{lef,v,func.sdc,shift.sdc} "$handoff"/batara_lct_{slow,fast,typ}.lib "$work/views/"
+sed -f "$cases/targets_views_pin_renamed.sed" "$handoff/batara_lct_slow.lib" >"$work/views/batara_lct_slow.lib"
+derived views_pin_renamed "$handoff/batara_lct_slow.lib" "$work/views/batara_lct_slow.lib" &&
+  run_case views_pin_renamed "batara_lct_slow\.lib lacks 1 ports, such as tx_valid" \
+    $targets views --dir "$work/views" --floorplan "$floorplan/floorplan.json"
+
+# Rules report
+if CASE_ODB=$odb CASE_OUT=$work/rules_track_open.odb timeout "$limit" \
+    openroad -no_init -no_splash -threads 3 -exit "$cases/rules_track_open.tcl" >"$work/rules_track_open.make.log" 2>&1 &&
+    grep -q "removing the reserved-track obstruction" "$work/rules_track_open.make.log"; then
+  run_case rules_track_open "reserved tracks without an obstruction: 1$" \
+    env RULES_ODB="$work/rules_track_open.odb" RULES_LIBS="$RULES_LIBS" RULES_SDC=flow/constraints/func.sdc \
+    RULES_REPORT="$work/rules_track_open.rpt" openroad -no_init -no_splash -threads 3 -exit flow/scripts/rules_check.tcl
+else
+  missed+=("rules_track_open: the bad database was not written, see $work/rules_track_open.make.log")
+fi
+
+# Scan shift
+sed -f "$cases/scan_chain_broken.sed" "$netlist" >"$work/scan_chain_broken.v"
+derived scan_chain_broken "$netlist" "$work/scan_chain_broken.v" &&
+  run_case scan_chain_broken "^FAIL chain [0-9]+: after [0-9]+ flip-flops" \
+    python3 scripts/scan_shift_sim.py --netlist "$work/scan_chain_broken.v" --work "$work/scan_chain_broken"
+
+# Four-state simulation of the netlist and of the RTL
+sed -f "$cases/xprop_tx_valid_open.sed" "$netlist" >"$work/xprop_tx_valid_open.v"
+derived xprop_tx_valid_open "$netlist" "$work/xprop_tx_valid_open.v" &&
+  run_case xprop_tx_valid_open "unknown tx_valid" \
+    scripts/xprop_sim.sh --netlist "$work/xprop_tx_valid_open.v"
+mkdir -p "$work/xprop_rtl"
+cp -r design.json rtl "$work/xprop_rtl/"
+sed -f "$cases/xprop_rtl_valid_reset.sed" rtl/error_injector.sv >"$work/xprop_rtl/rtl/error_injector.sv"
+derived xprop_rtl_valid_reset rtl/error_injector.sv "$work/xprop_rtl/rtl/error_injector.sv" &&
+  run_case xprop_rtl_valid_reset "unknown tx_valid" \
+    scripts/xprop_sim.sh "$work/xprop_rtl"
+
+# Summary
+for line in "${expected[@]}"; do
+  echo "failed as expected  $line"
+done
+for line in "${missed[@]}"; do
+  echo "MISSED              $line"
+done
+total=$((${#expected[@]} + ${#missed[@]}))
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "FAIL checks-fail: ${#missed[@]} of $total cases not failed as expected"
+  exit 1
+fi
+echo "PASS checks-fail: $total of $total cases failed as expected"
