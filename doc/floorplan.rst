@@ -2,7 +2,7 @@ Floorplan and power grid
 ========================
 
 ``batara_lct`` is a 1.6:1 block with its eight SRAM macros in four rows
-against the west and east edges of the core. A column runs down the middle
+along the west and east edges of the core. A column runs down the middle
 from the register port on the north edge, and the stream datapath fills the
 south part of the die above its pins. Everything here is generated: the die,
 core, macro places and pin places come from ``flow/floorplan/floorplan.py``,
@@ -57,8 +57,12 @@ Macro rows and channels
 Every macro keeps R0 or MX, so its Metal2 pins on the long edge stay on the
 vertical layer, and every pin edge faces a channel or the datapath. In R0 the
 pins are on the south edge (all 346 or 372 signal pins lie at y = 0 in the
-LEF). West macros sit on the core's west edge and east macros as far east as
-the site grid allows, so that no sliver of rows is left beside them.
+LEF). The macros stand one halo (20 um) off the core's west and east edges.
+The halo covers that strip, so no sliver of rows is left beside them, and it
+gives each channel an exit at its outer end. With the macros flush with the
+edges, every net between channel B and the datapath band had to leave
+through the channel's inner mouth, and global routing overflowed there by
+one track a tile (runs 07 to 09).
 
 .. list-table::
    :header-rows: 1

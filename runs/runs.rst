@@ -90,3 +90,12 @@ figures before the clock tree use ideal clocks.
      - 3 (Metal5, one channel mouth)
      - not run
      - not read
+   * - `09 <09_channel_b.rst>`_
+     - ``843d13a`` RTL, floorplan of this run
+     - global route, no overflow (09d)
+     - 0.00 after the tree, -1.40 at global route
+     - -34.1 at global route
+     - 0.05, 209 hold buffers
+     - 0 (09d); 5, 10 and 120 in 09a to 09c
+     - not run yet
+     - 1.89 (design area with macros)

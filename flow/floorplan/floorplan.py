@@ -14,6 +14,12 @@ ASPECT = 1.6
 HALO = 20.0
 BACK_TO_BACK_GAP = 20.0
 
+# Macros stand one halo off the core's west and east edges, so that each
+# channel has an exit at both ends. Flush with the edges, every net between
+# channel B and the datapath band left through the channel's inner mouth,
+# where global routing overflowed (runs 07 to 09).
+EDGE_GAP = HALO
+
 # Channel contents
 # Tree, hold and repair buffers come on top of what synthesis gives.
 CHANNEL_DENSITY = 0.60
@@ -21,9 +27,8 @@ BUFFER_GROWTH = 1.20
 
 # Share of a channel's horizontal tracks that its macros' nets may take. The
 # rest goes to repair buffers, the clock and nets of other units that cross
-# it. At 0.6 the mouths of channel B overflowed by one track a tile (runs 07
-# to 09).
-ROUTE_SHARE = 0.50
+# it.
+ROUTE_SHARE = 0.60
 
 PAD_SITES = 2
 PAD_MIN_SIGNAL_PINS = 6
@@ -136,7 +141,7 @@ def plan(data, cell_area):
 
     # Column between the widest west and east macros
     widest = max(macros[w]["width"] for row in ROWS for w in row[:2])
-    column_x = [core[0] + widest + HALO, core[2] - widest - HALO]
+    column_x = [core[0] + EDGE_GAP + widest + HALO, core[2] - EDGE_GAP - widest - HALO]
     channel_length = core_w - (column_x[1] - column_x[0])
 
     # Channel heights from their contents and from their nets to the column
@@ -173,8 +178,9 @@ def plan(data, cell_area):
         height = max(macros[west]["height"], macros[east]["height"])
         bottom = snap_down(top - height, core[1], row_height)
         row_bottoms.append(bottom)
-        east_x = snap_down(core[2] - macros[east]["width"], core[0], site_width)
-        placements.append((west, orient, core[0], bottom))
+        west_x = snap_up(core[0] + EDGE_GAP, core[0], site_width)
+        east_x = snap_down(core[2] - EDGE_GAP - macros[east]["width"], core[0], site_width)
+        placements.append((west, orient, west_x, bottom))
         placements.append((east, orient, east_x, bottom))
         if index < len(gaps):
             top = bottom - gaps[index]

@@ -60,15 +60,21 @@ proc clock_balance_chain { load prefix count } {
     [$inst findITerm X] connect $output
     set input $output
   }
+  # The SRAM root buffer is dont_touch, which also bars changing its input
+  set load_inst [$load getInst]
+  set held [$load_inst isDoNotTouch]
+  $load_inst setDoNotTouch 0
   $load disconnect
   $load connect $input
+  $load_inst setDoNotTouch $held
 }
 
 # Chain length from the delay of one stage
 proc clock_balance_to { load prefix target pins } {
   set net_name [[$load getNet] getName]
   set before [clock_balance_mean [clock_balance_arrivals $pins]]
-  if {$before >= $target} {
+  # A stage is about 0.1 ns, so less than half of one is left as it is
+  if {$before >= $target - 0.05} {
     puts [format "clock_balance: %s at %.3f ns, target %.3f ns, no chain" $net_name $before $target]
     return
   }
