@@ -91,12 +91,14 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 # base variant.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco
 ECO_SETUP_MARGIN ?= 0.05
-DIGEST_FILES_eco = $(STAMPS)/route.digest flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
+DIGEST_FILES_eco = $(STAMPS)/route.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
 $(STAMPS)/eco.digest: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 	rm -rf $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
@@ -105,7 +107,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 # Sign-off of the final database, then the project's own checks
 # The checks run even when the command fails, so that one run shows every
 # miss, and the target fails if either does.
-signoff: final
+signoff: eco
 	status=0; $(SIGNOFF) || status=1; $(MAKE) -k handoff checks || status=1; exit $$status
 
 # Continuous integration

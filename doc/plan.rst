@@ -332,3 +332,13 @@ Scan flip-flops replace the plain ones after synthesis and before placement,
 so placed timing includes them. Chains are stitched by location after
 placement into eight chains, four entering and leaving on the west edge and
 four on the east edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``843d13a``, whose last change made a restarted VC
+fetch its descriptor again. From freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names
+that reason. CI runs coverage (90% of lines and of branches) and mutants
+with the bench from freeze on. Timing closure after freeze is done in the
+flow and by ECO on the routed database, not in the RTL.

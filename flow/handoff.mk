@@ -6,8 +6,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+# The signed-off database is the ECO variant's
+ECO_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/eco
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_FLOORPLAN ?= $(RESULTS)/floorplan
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 

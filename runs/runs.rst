@@ -99,3 +99,12 @@ figures before the clock tree use ideal clocks.
      - 0 (09d); 5, 10 and 120 in 09a to 09c
      - not run yet
      - 1.89 (design area with macros)
+   * - `10 <10_first_full_pass.rst>`_
+     - ``843d13a`` RTL, ``86d2423`` flow with the ECO stage
+     - GDS after one ECO round; whole sign-off
+     - -0.42 after the ECO (flow's report); -1.74 before it (sign-off)
+     - -0.84 after the ECO
+     - met after the ECO; -0.09 before it (sign-off, fast corner)
+     - 0
+     - 0 (router); sign-off DRC see the record
+     - 1.90 (design area with macros)

@@ -17,11 +17,8 @@ set_propagated_clock [all_clocks]
 
 # Extracted parasitics
 # The platform has one set of extraction rules, so both corners read the
-# nominal extraction. Sign-off extracts each corner about 11% apart, which
-# the setup margin below allows for.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+# nominal extraction of eco_extract.tcl. Sign-off extracts each corner about
+# 12% apart, which the setup margin allows for.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
 }
@@ -31,15 +28,129 @@ report_worst_slack -min
 report_tns
 
 # Cells before the repair
+# A cell counts as changed when its master, place, orientation or any pin's
+# net changes. Pin swaps and new buffers change only the nets.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net == "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation]]
+  set before([$inst getName]) [cell_state $inst]
+}
+
+# Clock fanout
+# Liberty's fanout limit of 8 holds on clock nets too, and the register
+# port's tree came with 16 loads on its root buffer. The loads of such a
+# net are split by place among new buffers of the tree's own kind, each at
+# the centre of its loads.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name [$net getName]_split_$group
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[lindex $member 1] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set inst [odb::dbInst_create $block $clock_buffer $name]
+    $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+  }
+  puts "eco: clock net [$net getName] split among $groups buffers"
+}
+
+# Registers on trunk nets
+# The tree builder hangs a few registers on nets that also drive leaf
+# buffers, up to 500 um from the driver, where the clock slew at the
+# typical corner broke its 150 ps limit. Each such register gets a buffer of
+# its own beside it.
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver == "NULL" || $buffers == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 400 * $dbu} {
+      continue
+    }
+    set name [[$iterm getInst] getName]_clock_buffer
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set inst [odb::dbInst_create $block $trunk_buffer $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    puts "eco: [[$iterm getInst] getName] on trunk net [$net getName] gets its own clock buffer"
+  }
 }
 
 # Repair
+# Slew and load first, since the reset's fanout tree of small buffers breaks
+# both once its wires are real.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -51,7 +162,7 @@ proc changed_insts {block before_name} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] || $before($name) ne [list [$inst getMaster] {*}[$inst getLocation]]} {
+    if {![info exists before($name)] || $before($name) ne [cell_state $inst]} {
       lappend changed $inst
     }
   }
@@ -73,6 +184,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The placer does not keep a locked cell's padding clear of new cells, so a
+# second pass with every cell free mends the few that abut.
+detailed_placement
 check_placement -verbose
 
 # Wires of every net on a changed cell are laid again
@@ -97,15 +212,22 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {[check_antennas]} {
+# Antennas, as many rounds as the flow's own detailed route allows
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Antenna diodes may abut a padded cell, which the rules report allows
+# because the wiring is done. The session's padding would fail them in the
+# last legality check, so it is cleared here, after the check of the
+# legalized cells above.
+set_placement_padding -masters $padded -left 0 -right 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect
