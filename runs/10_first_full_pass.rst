@@ -74,6 +74,20 @@ session rewrote the router's pin patches into diagonal wires (DRT-1010
 again), so extraction now runs in a session of its own
 (``eco_extract.tcl``).
 
+Sign-off of the ECO database then found one clock net without wires,
+``clknet_0_s_axi_aclk_split_1_net``, one of the two nets that the ECO made
+at the root of the ``s_axi_aclk`` tree (``parasitics``: partial parasitics
+at every corner). The ECO created it before ``global_route
+-start_incremental``, and the incremental router routes only nets that
+change after that command, so neither router saw it, and the detailed
+router's count of 0 violations did not show it. Its twin was routed only
+because legalization moved its loads. The ECO now starts incremental
+routing before its first edit, and it ends with a check that every net
+with a driver and a load has wires. That check fails on the ECO database
+of this run (``eco: 1 nets without wires: clknet_0_s_axi_aclk_split_1_net``)
+and passes on the base variant's ``5_route.odb``. The corrected ECO has not
+been run yet.
+
 Next. A second ECO round on the ECO database, with the new nets
 estimated from placement before setup repair, and the fanout limit held in
 repair_design. The figures of the whole sign-off run are in the run table.

@@ -44,6 +44,14 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [cell_state $inst]
 }
 
+# Incremental routing starts ahead of every edit, because the global router
+# routes again only the nets that change after it. A clock net created
+# before it was left without wires in run 10.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
 # Clock fanout
 # Liberty's fanout limit of 8 holds on clock nets too, and the register
 # port's tree came with 16 loads on its root buffer. The loads of such a
@@ -146,10 +154,6 @@ foreach net [$block getNets] {
 # Repair
 # Slew and load first, since the reset's fanout tree of small buffers breaks
 # both once its wires are real.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -232,6 +236,20 @@ set_placement_padding -masters $padded -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Every net with a driver and a load must have wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] == "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
