@@ -2,7 +2,8 @@ Hand-off views
 ==============
 
 Chip integration gets ``batara_lct`` as a hard block. ``make handoff`` writes
-its views from the final database (``6_final.odb``) into ``build/handoff``,
+its views from the final database (``6_final.odb`` of the flow variant
+``eco``, which ``make eco`` builds) into ``build/handoff``,
 and ``make checks`` holds the block to the targets that the sign-off command
 does not measure. Every view is written by a script in ``flow/scripts`` from
 the database alone, so the views of one run always belong together.
@@ -18,7 +19,7 @@ Views
      - written by
      - checked by
    * - ``batara_lct.gds``
-     - layout, a copy of ``6_final.gds``
+     - layout, a copy of the ECO variant's ``6_final.gds``
      - ``cp``
      - sign-off (DRC, LVS)
    * - ``batara_lct.lef``
