@@ -117,7 +117,10 @@ Bench runs are named by their plusargs in ``design.json``.
      - The statistics pipelines move to the centre column, and channel widths
        are set from their contents at no more than 60% density.
      - Density and congestion maps of the channels at placement and global
-       route, in ``runs/``.
+       route, in ``runs/``. Runs 08 and 09 traced the last global-route
+       overflows to channel B's inner mouth, and the macros now stand one
+       halo off the core's side edges so that each channel has two exits
+       (run 09d, no overflow).
    * - R12
      - Macro data hold 1.05 ns and address hold 0.85 ns at the slow corner
        need about two delay cells per input, about a thousand cells.
@@ -128,7 +131,10 @@ Bench runs are named by their plusargs in ``design.json``.
        buffers at the macro pins in the run record. Run 07 clocks the SRAM
        pins at 0.95 to 1.04 ns against the core registers' mean of 1.99 ns
        (slow corner), and hold repair after the tree falls from 458 to 201
-       buffers. Not yet routed or signed off.
+       buffers. In run 10 the SRAM pins sit at 0.94 to 1.03 ns against a
+       1.98 ns mean, with 209 hold buffers after the tree and 31 more in the
+       ECO, and sign-off of the routed ECO database meets hold at the slow,
+       typical and fast corners in both modes.
    * - R13
      - With the flow's core margin the core comes to 54% utilization, and
        the macros leave about 8 um at the sides. Metal5 tracks at 0.48 um.

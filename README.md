@@ -10,7 +10,8 @@ one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
 **Not signed off.** The first whole `signoff run` on a routed GDS (run 10)
-leaves setup timing, slew and fanout open after one ECO round. The table says
+leaves setup timing, slew and load open after one ECO round, and that
+round left one clock net without wires. The table says
 what has been measured and where.
 
 ![routed layout after the ECO, run 10](runs/10_final.png)
@@ -27,8 +28,8 @@ what has been measured and where.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and ECO) | run 10 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | -0.42 ns after one ECO round (flow's report); -1.74 ns before it (sign-off) | run 10 |
-| hold, fast and slow corners | WNS >= 0 | met after the ECO (flow's report); -0.09 ns before it (sign-off) | run 10 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | -1.02 ns, 71 endpoints, after one ECO round (sign-off); -1.74 ns before it | run 10 |
+| hold, fast and slow corners | WNS >= 0 | met after the ECO (sign-off); -0.09 ns before it | run 10 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
 | static IR drop | 3% per rail | passes (sign-off, base GDS) | run 10 |
@@ -53,10 +54,14 @@ The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- setup timing: one ECO round took the routed design from -1.23 ns to
-  -0.42 ns (7 endpoints), because the buffers that it adds for slew and
-  load were timed without wires; a second round is next;
-- slew and fanout on a few nets that the ECO's buffers drive;
+- setup timing: one ECO round took the routed design from -1.74 ns to
+  -1.02 ns at sign-off (71 endpoints), because the buffers that it adds for
+  slew and load were timed without wires; a second round is next;
+- slew and load: 43 slew and 36 capacitance misses at the slow corner, on
+  nets that the ECO's buffers drive and on SRAM read data;
+- one clock net that the ECO added at the root of the `s_axi_aclk` tree has
+  no wires. The ECO script is corrected and now fails on such a net, but
+  it has not been run again;
 - DRC, whose run on the base GDS had not finished after 100 minutes;
 - the sign-off record (`runs/signoff.csv`).
 
