@@ -85,8 +85,18 @@ because legalization moved its loads. The ECO now starts incremental
 routing before its first edit, and it ends with a check that every net
 with a driver and a load has wires. That check fails on the ECO database
 of this run (``eco: 1 nets without wires: clknet_0_s_axi_aclk_split_1_net``)
-and passes on the base variant's ``5_route.odb``. The corrected ECO has not
-been run yet.
+and passes on the base variant's ``5_route.odb``. The corrected script was
+then run once by hand into a scratch flow variant (``eco2``, the same
+commands as ``make eco``): it ended without a net lacking wires, and the
+flow's final report of that database reads setup -0.39 ns, TNS -0.65 ns,
+4 endpoints, with hold met. That database has not been signed off.
+
+Sign-off's DRC of the base GDS ran seven of the kit's decks clean (0
+violations each) and stopped on the eighth, the latch-up deck (LU.c, LU.c1,
+tie extension beyond a contact), which klayout had not finished after 180
+minutes on one thread. The whole sign-off of the ECO GDS was still in its
+DRC and RTL checks when this record was written; every other check had
+reported (see the run table).
 
 Next. A second ECO round on the ECO database, with the new nets
 estimated from placement before setup repair, and the fanout limit held in

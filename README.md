@@ -32,8 +32,9 @@ what has been measured and where.
 | hold, fast and slow corners | WNS >= 0 | met after the ECO (sign-off); -0.09 ns before it | run 10 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | passes (sign-off, base GDS) | run 10 |
-| LVS, antennas, routing, grid | clean | pass (sign-off, base GDS) | run 10 |
+| static IR drop | 3% per rail | passes (sign-off, base and ECO GDS) | run 10 |
+| LVS, antennas, routing, grid | clean | pass on the base GDS; the ECO GDS has one open clock net | run 10 |
+| DRC | no violation | 0 in seven decks; latch-up deck timed out at 180 minutes | run 10, base GDS |
 | coverage | 90% of lines and branches | 100% and 99.71% | `ece43ac` |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 and 20 | `ece43ac` |
 | sign-off | SIGNOFF PASS | not passed; see `signoff/pending` | run 10 |
@@ -62,7 +63,8 @@ Open, each listed in `signoff/pending` with its figure:
 - one clock net that the ECO added at the root of the `s_axi_aclk` tree has
   no wires. The ECO script is corrected and now fails on such a net, but
   it has not been run again;
-- DRC, whose run on the base GDS had not finished after 100 minutes;
+- DRC: seven of the kit's decks report 0 violations on the base GDS, and
+  the latch-up deck had not finished after sign-off's 180-minute limit;
 - the sign-off record (`runs/signoff.csv`).
 
 The hand-off views and the own checks were run on the clock-tree database
