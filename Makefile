@@ -85,22 +85,32 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Timing ECO on the routed database: flow variant eco
-# The last setup and hold misses are repaired with extracted parasitics,
-# and only the changed nets are routed again. Fill and GDS follow as in the
-# base variant.
+# Timing ECO on the routed database: flow variants eco1 and eco
+# The last slew, load, setup and hold misses are repaired with extracted
+# parasitics, and only the changed nets are routed again. Two rounds: the
+# buffers that the first round adds have no parasitics in its session
+# (EST-0027), so the second round reads the first one's routed database,
+# extracts it again and repairs what its real wires leave. Fill and GDS
+# follow as in the base variant.
+ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco1
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco
 ECO_SETUP_MARGIN ?= 0.05
 DIGEST_FILES_eco = $(STAMPS)/route.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
 $(STAMPS)/eco.digest: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.digest
-	rm -rf $(ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(RESULTS) \
+# One round: ECO_ROUND(variant, source results folder)
+define ECO_ROUND
+	$(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE_DIR=$(2) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	$(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE_DIR=$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+endef
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.digest
+	rm -rf $(ECO1_RESULTS) $(ECO_RESULTS)
+	$(call ECO_ROUND,eco1,$(RESULTS))
+	$(call ECO_ROUND,eco,$(ECO1_RESULTS))
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 

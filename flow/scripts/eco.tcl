@@ -16,11 +16,10 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics
-# The platform has one set of extraction rules, so both corners read the
-# nominal extraction of eco_extract.tcl. Sign-off extracts each corner about
-# 12% apart, which the setup margin allows for.
+# Each corner reads the extraction of eco_extract.tcl with sign-off's
+# capacitance scale for that corner.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before_$corner.spef
 }
 puts "eco: before"
 report_worst_slack -max
@@ -155,6 +154,71 @@ foreach net [$block getNets] {
 # Slew and load first, since the reset's fanout tree of small buffers breaks
 # both once its wires are real.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Slew and load that repair_design leaves
+# repair_design finds its violations with the extracted wires but sizes its
+# fix with the platform's wire estimate on a Steiner tree, which misses the
+# detours of the routed nets: the net from u_desc_ram's A_DOUT[37] to its
+# register, 208 um apart, is routed 955 um round the macro below it and
+# carries 200 fF against the macro pin's 64 fF (run 10). Each driver that
+# still breaks a limit with the extracted wires gets a strong buffer beside
+# it, which then drives the whole net; a weak buffer is sized up instead.
+proc eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set section ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "----*" $line] || [regexp {^Pin\s+Limit} $line]} {
+      continue
+    }
+    if {[regexp {^max (slew|capacitance)$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "eco: unread line of report_check_types: '$line'"
+  }
+  return [lsort -unique $pins]
+}
+set strong_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+# Nets first, from the list taken before any edit, since a buffer put on a
+# net takes over its driver's name in the list.
+set nets [dict create]
+foreach pin_name [eco_violators] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "eco: $pin_name has no single driving cell pin, left as it is"
+    continue
+  }
+  dict set nets [get_full_name $net] [list [get_full_name $driver] $pin_name]
+}
+set fixed 0
+dict for {net_name found} $nets {
+  lassign $found driver_name pin_name
+  set driver [get_pins $driver_name]
+  set cell [get_cells -of_objects $driver]
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+    replace_cell $cell sg13g2_buf_8
+    puts "eco: $driver_name ($master) sized up to sg13g2_buf_8 for $pin_name"
+  } else {
+    set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net_name -buffer_cell $strong_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$fixed
+    puts "eco: a buffer beside $driver_name ($master) drives net $net_name for $pin_name"
+  }
+  incr fixed
+}
+puts "eco: $fixed drivers of slew or load misses mended after repair_design"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
