@@ -85,14 +85,14 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Timing ECO on the routed database: flow variants eco1 and eco
+# Timing ECO on the routed database: flow variants eco1, eco2 and eco
 # The last slew, load, setup and hold misses are repaired with extracted
-# parasitics, and only the changed nets are routed again. Two rounds: the
-# buffers that the first round adds have no parasitics in its session
-# (EST-0027), so the second round reads the first one's routed database,
-# extracts it again and repairs what its real wires leave. Fill and GDS
-# follow as in the base variant.
+# parasitics, and only the changed nets are routed again. Each round reads
+# the one before it and extracts it again, because a round times its own
+# new nets on estimates. Run 11 needed three: -1.74, -0.27 and -0.19 ns
+# before each. Fill and GDS follow as in the base variant.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco1
+ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco2
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco
 ECO_SETUP_MARGIN ?= 0.05
 DIGEST_FILES_eco = $(STAMPS)/route.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
@@ -108,9 +108,10 @@ define ECO_ROUND
 endef
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.digest
-	rm -rf $(ECO1_RESULTS) $(ECO_RESULTS)
+	rm -rf $(ECO1_RESULTS) $(ECO2_RESULTS) $(ECO_RESULTS)
 	$(call ECO_ROUND,eco1,$(RESULTS))
-	$(call ECO_ROUND,eco,$(ECO1_RESULTS))
+	$(call ECO_ROUND,eco2,$(ECO1_RESULTS))
+	$(call ECO_ROUND,eco,$(ECO2_RESULTS))
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 

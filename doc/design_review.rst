@@ -120,7 +120,11 @@ Bench runs are named by their plusargs in ``design.json``.
        route, in ``runs/``. Runs 08 and 09 traced the last global-route
        overflows to channel B's inner mouth, and the macros now stand one
        halo off the core's side edges so that each channel has two exits
-       (run 09d, no overflow).
+       (run 09d, no overflow). On the routed database some wrapper
+       registers stand on the far side of their macro, and their read data
+       detour round it (``u_desc_ram``'s ``A_DOUT[37]``: 208 um apart, 955 um
+       routed, 200 fF against 64). The ECO buffers such pins (run 11), and
+       the wrappers are not yet held in their channels.
    * - R12
      - Macro data hold 1.05 ns and address hold 0.85 ns at the slow corner
        need about two delay cells per input, about a thousand cells.
@@ -134,7 +138,8 @@ Bench runs are named by their plusargs in ``design.json``.
        buffers. In run 10 the SRAM pins sit at 0.94 to 1.03 ns against a
        1.98 ns mean, with 209 hold buffers after the tree and 31 more in the
        ECO, and sign-off of the routed ECO database meets hold at the slow,
-       typical and fast corners in both modes.
+       typical and fast corners in both modes. Run 11's two ECO rounds add
+       33 and 11 hold buffers, and sign-off reads 0.04 ns of hold slack.
    * - R13
      - With the flow's core margin the core comes to 54% utilization, and
        the macros leave about 8 um at the sides. Metal5 tracks at 0.48 um.

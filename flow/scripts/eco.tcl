@@ -155,6 +155,33 @@ foreach net [$block getNets] {
 # both once its wires are real.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
+# Parasitics of new nets
+# The session's parasitics come from the SPEF, so a net that an edit makes
+# or shortens has none (EST-0027) or keeps its old wire. The nets of every
+# new cell are estimated from placement, one net at a time, and the
+# extracted nets stay as they are. repair_timing estimates its own edits.
+array set ::eco_before [array get before]
+proc estimate_new_nets {} {
+  est::set_parasitics_src placement
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists ::eco_before([$inst getName])] || [info exists ::estimated([$inst getName])]} {
+      continue
+    }
+    set ::estimated([$inst getName]) 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      est::estimate_parasitic_net [get_nets [$net getName]]
+      incr count
+    }
+  }
+  puts "eco: parasitics of $count nets on new cells estimated from placement"
+}
+estimate_new_nets
+
 # Slew and load that repair_design leaves
 # repair_design finds its violations with the extracted wires but sizes its
 # fix with the platform's wire estimate on a Steiner tree, which misses the
@@ -203,13 +230,13 @@ dict for {net_name found} $nets {
   lassign $found driver_name pin_name
   set driver [get_pins $driver_name]
   set cell [get_cells -of_objects $driver]
-  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
     replace_cell $cell sg13g2_buf_8
     puts "eco: $driver_name ($master) sized up to sg13g2_buf_8 for $pin_name"
   } else {
-    set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+    set iterm [sta::sta_to_db_pin $driver]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -net $net_name -buffer_cell $strong_buffer \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -219,6 +246,51 @@ dict for {net_name found} $nets {
   incr fixed
 }
 puts "eco: $fixed drivers of slew or load misses mended after repair_design"
+estimate_new_nets
+
+# Weak drivers on critical paths
+# An sg13g2_o21ai_1 driving 104 fF of routed wire took 1.44 ns at the slow
+# corner (run 11). repair_timing can neither size it, since the library has
+# no stronger o21ai, nor buffer it (RSZ-0075). Each driver within the setup
+# margin whose output slew is over 0.6 ns gets the same strong buffer.
+set weak [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= $::env(ECO_SETUP_MARGIN) || [get_property $pin slew_max] <= 0.6} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  dict set weak [get_full_name $net] [list [get_full_name $pin] $slack]
+}
+set buffered 0
+dict for {net_name found} $weak {
+  lassign $found driver_name slack
+  set driver [get_pins $driver_name]
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_(8|16)$} $master]} {
+    continue
+  }
+  if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+    replace_cell $cell sg13g2_buf_8
+    puts "eco: $driver_name ($master, slack $slack) sized up to sg13g2_buf_8"
+  } else {
+    set iterm [sta::sta_to_db_pin $driver]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net_name -buffer_cell $strong_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_critical_$buffered
+    puts "eco: a buffer beside $driver_name ($master, slack $slack) drives net $net_name"
+  }
+  incr buffered
+}
+puts "eco: $buffered weak drivers on critical paths mended"
+estimate_new_nets
+report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

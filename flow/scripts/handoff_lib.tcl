@@ -33,8 +33,29 @@ close $handle
 read_sdc $sdc
 file delete $sdc
 
-# Parasitics, checked when written
-read_spef $::env(HANDOFF_SPEF)
+# Parasitics at the model's corner
+# The kit's extraction rules are nominal only, and sign-off takes the slow
+# and fast corners' capacitance as 1.12 and 0.88 times it, written in the
+# SPEF header. The model's corner gets the same copy, which is also a
+# hand-off view (batara_lct_CORNER.spef).
+set scale [dict create slow 1.12 fast 0.88 typ 1]
+set corner_spef [file rootname $::env(HANDOFF_LIB)].spef
+set in [open $::env(HANDOFF_SPEF)]
+set out [open $corner_spef w]
+set replaced 0
+while {[gets $in line] >= 0} {
+  if {!$replaced && [regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT [dict get $scale $::env(HANDOFF_CORNER)] PF"
+    set replaced 1
+  }
+  puts $out $line
+}
+close $in
+close $out
+if {!$replaced} {
+  error "handoff_lib: no '*C_UNIT 1 PF' line in $::env(HANDOFF_SPEF)"
+}
+read_spef $corner_spef
 
 # The SDC's 5% derates do not reach the model (its arcs come out the same
 # without them), so the chip applies its own derate to the instance.
