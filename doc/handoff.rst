@@ -42,6 +42,12 @@ Views
      - extracted parasitics, nominal
      - ``handoff_spef.tcl``
      - every driver with a load is annotated
+   * - ``batara_lct_slow.spef``, ``_fast.spef``, ``_typ.spef``
+     - the same parasitics at each corner, capacitance times 1.12, 0.88
+       and 1 in the header (``*C_UNIT``), as sign-off reads the kit's
+       nominal extraction rules
+     - ``handoff_lib.tcl``
+     - read by the timing model of the same corner
    * - ``batara_lct.func.sdc``, ``batara_lct.shift.sdc``
      - constraints of each mode, standalone
      - ``handoff_sdc.tcl``
