@@ -183,39 +183,43 @@ reason. The script lists each case and fails if any check passes.
 What has been run
 -----------------
 
-The scripts were tested on the clock-tree database (``4_cts.odb``) of a flow
-run from ``a6523f2`` with estimated parasitics, because no routed database
-existed yet. Every view was written, and ``targets.py views`` found the same
-281 signal ports in the floorplan, the LEF, the netlist and all three models.
+``make handoff`` and ``make checks`` ran on the routed database of run 11
+(``6_final.odb`` of the ECO variant after two rounds, flow of ``4d52f55``).
+Every view was written, including the GDS copy and the extracted SPEF
+with its three corner copies, and ``targets.py views`` found the same 281
+signal ports in the floorplan, the LEF, the netlist and all three models.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on ``4_cts.odb``
+     - result on run 11's ``6_final.odb``
    * - rules
-     - fails: tracks 0 and padding 0, but none of the 528 clock trunks is
-       routed, so the first rule is not judged
+     - fails: 145 wire shapes of 42 clock nets above the leaf level lie on
+       Metal2 or Metal3 away from their cells' pins (110 on the base
+       database, before the ECO); padding 0 and reserved tracks 0, and all
+       566 clock trunks routed, so every rule is judged
    * - scan_shift
-     - passes, 8 chains of 1,137 to 1,138 flip-flops
+     - passes, 8 chains, 1,438 shift cycles at 40 ns
    * - xprop_rtl, xprop_netlist
      - pass, 1,500 cycles and 1,478 beats each
    * - utilization
-     - passes, 51.73% starting and 54.78% placed utilization
+     - passes, 51.73% starting and 57.91% placed utilization
    * - clocks
-     - fails: ``clk`` skew 0.751 ns at the slow corner (limit 0.73), and
-       mean ``s_axi_aclk`` less mean ``clk`` -0.146 ns at the fast corner
-       (limit 0.10), on estimated wires
+     - fails: mean ``s_axi_aclk`` less mean ``clk`` +0.197 ns at the slow
+       corner (limit 0.10), ``u_inject_ram`` and ``u_record_ram0`` clocked
+       0.783 and 0.767 ns ahead (0.8 to 1.2); ``clk`` skew 0.692 ns and mean
+       insertion 1.665 ns pass
    * - bench
-     - passes with 2.000, 2.000 and 5 from a bench run of the current RTL
-       and bench, and failed as stale on an earlier report once the bench
-       files had changed
+     - needs the sign-off report of a whole run, see the run records
    * - pins, abstract, views
      - pass
    * - checks-fail
-     - all 16 cases failed with the expected reason
+     - all 16 cases failed with the expected reason, on the clock-tree
+       database of ``a6523f2``; not run again on the routed one
 
-Not run yet: the GDS copy, extraction on a routed database, every view and
-check on ``6_final.odb``, and the rules report's first rule on routed clock
-trunks. The timing models have not been read into a chip-level timing run,
-and the power netlist has not been checked.
+The clock check reads the nominal SPEF at both corners, while sign-off
+scales capacitance by 1.12 at the slow corner and 0.88 at the fast, so its
+arrivals are somewhat early at slow and late at fast. The timing models
+have not been read into a chip-level timing run, and the power netlist has
+not been checked.

@@ -108,3 +108,21 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (router); sign-off DRC see the record
      - 1.90 (design area with macros)
+   * - `11 <11_eco_rounds.rst>`_
+     - ``843d13a`` RTL, ``4d52f55`` flow (two ECO rounds)
+     - GDS after two ECO rounds; whole sign-off
+     - -0.19 (sign-off); -1.74 before the ECO
+     - -0.71 (sign-off)
+     - 0.04 (sign-off, fast corner)
+     - 0
+     - 0 (router); sign-off DRC see the record
+     - 1.90 (design area with macros)
+   * - `11b <11_eco_rounds.rst>`_
+     - ``757dfe1`` ECO script, by hand on run 11's database
+     - GDS after a third ECO round; sign-off ``--only`` timing
+     - +0.045 (sign-off)
+     - 0
+     - 0.049 (sign-off)
+     - 0
+     - 0 (router)
+     - 1.90

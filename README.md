@@ -9,12 +9,15 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Not signed off.** The first whole `signoff run` on a routed GDS (run 10)
-leaves setup timing, slew and load open after one ECO round, and that
-round left one clock net without wires. The table says
-what has been measured and where.
+**Not signed off.** Run 11 repaired the routed design in two ECO rounds
+and ran a whole `signoff run` on its GDS: setup misses by 0.19 ns on 12
+endpoints and one net is 5 fF over its load limit, and the kit's latch-up
+DRC deck does not finish within sign-off's time-out. A third round of the
+current ECO script, applied to that database, meets setup and hold at
+sign-off with one slew miss left. The table says what has been measured
+and where.
 
-![routed layout after the ECO, run 10](runs/10_final.png)
+![placed cells of the run-11 ECO database](runs/11_final.png)
 
 ## Targets
 
@@ -27,17 +30,20 @@ what has been measured and where.
 | timing after the clock tree | met at both corners | setup 0.00 ns, hold 0.05 ns (flow estimate) | run 09d, `86d2423` |
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
-| detailed route | no violation | 0 (base and ECO) | run 10 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | -1.02 ns, 71 endpoints, after one ECO round (sign-off); -1.74 ns before it | run 10 |
-| hold, fast and slow corners | WNS >= 0 | met after the ECO (sign-off); -0.09 ns before it | run 10 |
+| detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | -0.19 ns, 12 endpoints, after two ECO rounds; +0.045 ns after a third round (`--only` checks, run 11b) | run 11, `4d52f55`; run 11b, `757dfe1` |
+| hold, fast and slow corners | WNS >= 0 | 0.040 ns after two rounds, 0.049 ns after three | runs 11, 11b |
+| slew, load, fanout | Liberty and SDC limits | one load miss (305 fF against 300) after two rounds; one slew miss (0.62 ns against 0.595) after three | runs 11, 11b |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | passes (sign-off, base and ECO GDS) | run 10 |
-| LVS, antennas, routing, grid | clean | pass on the base GDS; the ECO GDS has one open clock net | run 10 |
+| static IR drop | 3% per rail | passes (sign-off, base and ECO GDS) | runs 10, 11 |
+| LVS, antennas, routing, grid | clean | see run 11's whole sign-off | run 11 |
 | DRC | no violation | 0 in seven decks; latch-up deck timed out at 180 minutes | run 10, base GDS |
 | coverage | 90% of lines and branches | 100% and 99.71% | `ece43ac` |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 and 20 | `ece43ac` |
-| sign-off | SIGNOFF PASS | not passed; see `signoff/pending` | run 10 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 145 shapes on Metal2 and Metal3 | run 11, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | skew 0.692, insertion 1.665; s_axi_aclk +0.197 ns, two SRAMs 0.783 and 0.767 ns | run 11, `make checks` |
+| sign-off | SIGNOFF PASS | not passed; see `signoff/pending` | run 11 |
 
 ## Status
 
@@ -55,21 +61,25 @@ The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- setup timing: one ECO round took the routed design from -1.74 ns to
-  -1.02 ns at sign-off (71 endpoints), because the buffers that it adds for
-  slew and load were timed without wires; a second round is next;
-- slew and load: 43 slew and 36 capacitance misses at the slow corner, on
-  nets that the ECO's buffers drive and on SRAM read data;
-- one clock net that the ECO added at the root of the `s_axi_aclk` tree has
-  no wires. The ECO script is corrected and now fails on such a net, but
-  it has not been run again;
-- DRC: seven of the kit's decks report 0 violations on the base GDS, and
-  the latch-up deck had not finished after sign-off's 180-minute limit;
-- the sign-off record (`runs/signoff.csv`).
+- setup timing and one load limit on the two-round ECO database (run 11).
+  The ECO now runs three rounds, estimates the nets of the cells it adds
+  and buffers weak drivers on critical paths; its third round, run by hand
+  on run 11's database (run 11b), meets setup and hold at sign-off.
+  `make eco` has not been run end to end in that form;
+- DRC: seven of the kit's decks report 0 violations, and the latch-up deck
+  (LU.c, LU.c1, one thread) does not finish within sign-off's 180-minute
+  time-out on this 3.4 mm2 die;
+- clock shapes on Metal2 and Metal3 above the leaf level (rules report),
+  left by the detailed router away from the pins;
+- the `s_axi_aclk` tree's mean arrival against `clk`'s, and the clock
+  lead of two SRAMs (`make checks`).
 
-The hand-off views and the own checks were run on the clock-tree database
-only, not yet on the routed one. The pin order has not been accepted by
-the lane block yet.
+The SRAM wrappers' read registers are not held in the channel that their
+macro faces, so some read-data nets detour round the macro (up to 955 um
+for 208 um). The ECO buffers them at the pin.
+
+The pin order has not been accepted by the lane block yet. `make signoff`
+has not been run from a clean checkout.
 
 ## Using the repository
 
