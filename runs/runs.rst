@@ -126,3 +126,12 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (router)
      - 1.90
+   * - `12 <12_fences.rst>`_
+     - ``757dfe1`` with ``12_fences.patch`` (not merged), 4 threads
+     - global route (GRT-0116, measured with ``-allow_congestion``)
+     - -7.89 at global route
+     - -60.3
+     - -0.47 at global route
+     - 76
+     - not run
+     - 1.19 (standard cells)

@@ -111,7 +111,7 @@ Verilog.
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench inputs written by `model/make_cases.py` |
 | `flow/` | constraints by mode, ORFS configuration, floorplan and flow scripts |
-| `scripts/` | floorplan check, scan shift and four-state simulations, targets, layout picture |
+| `scripts/` | floorplan check, scan shift and four-state simulations, targets, layout picture, SRAM net detours (`sram_nets.tcl`) |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification (`plan.rst`), interface, floorplan, hand-off views, model checking, tests, design review |
 | `runs/` | run table and run records |
