@@ -232,9 +232,18 @@ dict for {net_name found} $nets {
   set cell [get_cells -of_objects $driver]
   set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
+  set load [get_pins $pin_name]
   if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
     replace_cell $cell sg13g2_buf_8
     puts "eco: $driver_name ($master) sized up to sg13g2_buf_8 for $pin_name"
+  } elseif {[regexp {^sg13g2_buf_(8|16)$} $master] && $load ne $driver} {
+    # A strong driver is not the fault: the wire to the far pin is, so the
+    # buffer goes beside that pin
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    insert_buffer -load_pins $load -buffer_cell $strong_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_load_$fixed
+    puts "eco: a buffer beside $pin_name drives it from net $net_name ($master)"
   } else {
     set iterm [sta::sta_to_db_pin $driver]
     lassign [$iterm getAvgXY] found x y
