@@ -157,11 +157,15 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Parasitics of new nets
 # The session's parasitics come from the SPEF, so a net that an edit makes
-# or shortens has none (EST-0027) or keeps its old wire. The nets of every
-# new cell are estimated from placement, one net at a time, and the
-# extracted nets stay as they are. repair_timing estimates its own edits.
+# has none (EST-0027) and the net it leaves keeps its old wire. The nets of
+# the buffers that this script puts beside a driver or a far pin are
+# estimated from placement, one net at a time, and every other net keeps
+# its extraction. repair_design's own buffers are left as they are: with
+# their nets estimated, a detoured net read short and hid its miss
+# (u_rx_stats_ram rd_addr_q[5], -1.27 ns after a first round tried so),
+# while the old wire on the driver's net shows it.
 array set ::eco_before [array get before]
-proc estimate_new_nets {} {
+proc estimate_new_nets {{estimate 1}} {
   est::set_parasitics_src placement
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -169,6 +173,9 @@ proc estimate_new_nets {} {
       continue
     }
     set ::estimated([$inst getName]) 1
+    if {!$estimate} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -180,7 +187,7 @@ proc estimate_new_nets {} {
   }
   puts "eco: parasitics of $count nets on new cells estimated from placement"
 }
-estimate_new_nets
+estimate_new_nets 0
 
 # Slew and load that repair_design leaves
 # repair_design finds its violations with the extracted wires but sizes its
