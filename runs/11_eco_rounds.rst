@@ -160,6 +160,33 @@ This database is not what ``make eco`` now builds, since its first two
 rounds ran the earlier script. ``make eco`` runs three rounds of the new
 one, and has not been run end to end yet.
 
+First rounds of the new script from the base database
+-----------------------------------------------------
+
+To see how the new script starts, its first round ran by hand from run
+10's base database, and the result was extracted and timed at the slow
+corner as the next round would (a scratch session, worst setup path only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - setup WNS after one round
+   * - ``4d52f55`` (run 11's first round)
+     - -0.27 ns
+   * - ``e7454b8``, every new cell's nets estimated from placement
+     - -1.27 ns
+   * - ``5b1d235``, only the script's own buffers estimated
+     - -0.01 ns, with slew and load misses left on two repair_design
+       buffers (``fanout12826``: 0.50 pF against 0.30)
+
+With every new net estimated, the detoured net from ``_101003_``
+(``sg13g2_o21ai_1``) to ``u_rx_stats_ram.rd_addr_q[5]`` read short once
+repair_design had buffered it, and no fix followed; after routing it
+carries 184 fF and the path misses by 1.27 ns. Left on its old extracted
+wire, the miss shows, and the driver gets its buffer. The remaining two
+rounds of ``make eco`` at ``5b1d235`` have not been run.
+
 Whole sign-off
 --------------
 
