@@ -211,7 +211,7 @@ signal ports in the floorplan, the LEF, the netlist and all three models.
        0.783 and 0.767 ns ahead (0.8 to 1.2); ``clk`` skew 0.692 ns and mean
        insertion 1.665 ns pass
    * - bench
-     - needs the sign-off report of a whole run, see the run records
+     - passes with 2.000, 2.000 and 5 from run 11's whole sign-off report
    * - pins, abstract, views
      - pass
    * - checks-fail

@@ -190,7 +190,44 @@ rounds of ``make eco`` at ``5b1d235`` have not been run.
 Whole sign-off
 --------------
 
-(figures follow when the run ends)
+``signoff run signoff/batara_lct.toml -j 4 --record`` on the two-round
+GDS, started at ``292e9f5`` with ``signoff/pending`` naming slack,
+electrical and DRC; it took 3 hours 22 minutes. Its figures are in
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN batara_lct (not signed off): 26 passed; open: drc, slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, rtl, size, structure,
+       crossings, equiv, gatesim
+     - pass
+   * - placement, macros, grid, routing, antenna, power, IR drop, LVS
+     - pass (power 130.8 mW)
+   * - corners, parasitics, clocks, sdc, constrained, exceptions, goals
+     - pass
+   * - slack
+     - open: setup -0.188 ns, 12 of 18,695 endpoints; hold 0.040 ns
+   * - electrical
+     - open: ``fanout12923/X`` 305.2 fF against 300
+   * - drc
+     - open: seven decks 0 violations; the latch-up deck (``extra4``,
+       LU.c and LU.c1) had not finished after 180 minutes
+       (``klayout had not finished after 180 minutes (patience = 3
+       triples every time-out)``)
+
+The latch-up deck runs flat on one thread over the whole 3.4 mm2 die.
+A ``--only drc`` run on the base GDS with ``patience = 10`` (a scratch
+configuration) had kept that deck running for over five hours when this
+record was written, so a whole run that is to judge it takes the better
+part of a session.
+
+``make checks`` on the same database: see ``doc/handoff.rst``. Its bench
+check passes on this run's report (2.000, 2.000 and 5).
 
 Left open
 ---------

@@ -37,13 +37,13 @@ and where.
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
 | static IR drop | 3% per rail | passes (sign-off, base and ECO GDS) | runs 10, 11 |
-| LVS, antennas, routing, grid | clean | see run 11's whole sign-off | run 11 |
-| DRC | no violation | 0 in seven decks; latch-up deck timed out at 180 minutes | run 10, base GDS |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 11 |
+| DRC | no violation | 0 in seven decks; latch-up deck timed out at 180 minutes | runs 10, 11 |
 | coverage | 90% of lines and branches | 100% and 99.71% | `ece43ac` |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 and 20 | `ece43ac` |
 | clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 145 shapes on Metal2 and Metal3 | run 11, `make checks` |
 | clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | skew 0.692, insertion 1.665; s_axi_aclk +0.197 ns, two SRAMs 0.783 and 0.767 ns | run 11, `make checks` |
-| sign-off | SIGNOFF PASS | not passed; see `signoff/pending` | run 11 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack, electrical and DRC open (`runs/signoff.csv`) | run 11 |
 
 ## Status
 
