@@ -62,10 +62,12 @@ The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 Open, each listed in `signoff/pending` with its figure:
 
 - setup timing and one load limit on the two-round ECO database (run 11).
-  The ECO now runs three rounds, estimates the nets of the cells it adds
-  and buffers weak drivers on critical paths; its third round, run by hand
-  on run 11's database (run 11b), meets setup and hold at sign-off.
-  `make eco` has not been run end to end in that form;
+  The ECO now runs three rounds, estimates the nets of the buffers that it
+  adds itself and buffers weak drivers on critical paths. A third round of
+  an earlier form of it, run by hand on run 11's database (run 11b), meets
+  setup and hold at sign-off, and the first round of the current script
+  from the base database comes to -0.01 ns (run 11 record). `make eco` has
+  not been run end to end in that form;
 - DRC: seven of the kit's decks report 0 violations, and the latch-up deck
   (LU.c, LU.c1, one thread) does not finish within sign-off's 180-minute
   time-out on this 3.4 mm2 die;
