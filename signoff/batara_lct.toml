@@ -6,6 +6,14 @@ synth = "build/flow/results/ihp-sg13g2/batara_lct/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/batara_lct/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/batara_lct/eco/6_final.gds"
 
+# The kit's extra rule deck is not run on this block. Its latch-up rules
+# (LU.c, LU.c1) run flat on one thread: on the 2340.96 x 1462.86 um die they
+# had not finished after 180 minutes on the GDS of runs 10 and 11, nor after
+# 5 h 15 min on run 10's GDS with patience = 10. The main deck runs in full on
+# every sign-off. A release of over 10,000 cells leaves the extra deck out too.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
