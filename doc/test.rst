@@ -178,23 +178,109 @@ Both need an exclusion with its reason in ``signoff/batara_lct.toml``, which
 it does not hold yet. The coverage check also fails while
 ``signoff/pending`` still lists ``batara_lct:coverage`` as not measured.
 
-Three mutants survive. By our reading of the RTL each changes no output
-under any input, but the command's proof gives up on them, so they count as
-survivors:
+Three mutants survive, the same three in run 11's whole sign-off. The
+command's own proof gives up on each within its time limit, so they count as
+survivors. We prove each of them equivalent with our own script, which reads
+the RTL, applies the mutant as an RTL edit and runs SymbiYosys::
 
-* ``stats_counter.sv`` line 77: the position select of counter 9 in the
-  global group (indices 128 and 129) becomes 1. That group holds only
-  counters 0 and 1, so nothing is taken.
-* ``rx_path.sv`` line 323: ``rx_accept_valid`` loses its reset. It is
-  reloaded from the checkers, which are in reset, at the first clock edge of
-  a core reset, and its only reader, the ACK and FCT requests, is off after
-  any core reset (``CTRL.ack_enable`` and ``FCT_INTERVAL`` are 0).
-* ``clock_gate.sv`` line 9: the clock gate of the VC 2 checker always open.
-  The gate is open in every cycle in which the checker's state can change
-  (a beat, record, start or end word of its VC, or a number open). A clock
-  in the other cycles changes no register that is read before it is
-  reloaded. The time-out count, for example, goes from 1 to 0, and it
-  restarts anyway when the next number opens.
+    scripts/mutant_proofs.sh               # every proof must end in PASS
+    scripts/mutant_proofs.sh --bad WORK    # every proof on its bad input must end in FAIL
+
+A proof pairs the original and the mutated copy with ``equiv_make``, so
+every net that the source names in both copies gets an assertion that the
+two are equal, and only the nets listed below are left unpaired. Both copies
+start from the reset state and share every input. Asynchronous resets are
+taken once a clock cycle, and the proofs are unbounded (k-induction or PDR).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - mutant
+     - what is proven
+     - engine
+     - nets left unpaired
+   * - 0, ``stats_counter.sv`` line 77, ``u_rx_stats``
+     - ``stats_counter`` with 12 counters a VC, mutant against original:
+       every output and every other named net equal in every cycle.
+       Position 9 is also selected in the cycle after a global address, but
+       the group select then holds the global group only, which has no
+       position 9, so no accumulator is taken and the extra value never
+       reaches ``selected``.
+     - k-induction, depth 4
+     - ``position1``, ``position_value``, ``group_value``
+   * - 16, ``clock_gate.sv`` line 9, VC 2 checker
+     - ``vc_checker`` behind its gate against the same checker clocked in
+       every cycle: every output equal in every cycle. The latch gate is
+       modelled as a clock enable (``GATE`` or ``SCE`` at the rising edge)
+       with the enable that ``rx_path`` gives it. The checker's other inputs
+       are free, except that ``close_good`` and ``close_bad`` come only with
+       ``close``, and ``close`` only in the cycle after ``next_close``.
+     - PDR
+     - the time-out count, ``left_q``, ``moved_q``, the shift and the class
+       of the open frame, which a closed gate leaves stale and which are
+       reloaded before they are read
+   * - 16, lemma
+     - ``rx_parser`` with free inputs gives every checker the order of end-word
+       controls that the line above assumes.
+     - k-induction, depth 10
+     - none (a property)
+   * - 3, ``rx_path.sv`` line 323
+     - ``rx_path`` with the mutant and free inputs: ``rx_accept_valid`` is 0
+       after every clock edge that comes while the core is in reset, because
+       the checkers' accept outputs are 0 then.
+     - k-induction, depth 2
+     - none (a property)
+   * - 3, reader
+     - Two ``qos_scheduler`` copies from a core reset, seeing different ACK
+       requests at the first clock edge after it, with ``CTRL.ack_enable``
+       at 0: every output and register equal from then on.
+     - k-induction, depth 4
+     - the three request inputs
+
+For mutant 3 the proof leans on three facts that we read from the RTL and
+did not prove. ``rx_accept_valid`` has one reader, ``u_tx.u_scheduler``. A
+core reset that holds no clock edge is possible only with ``test_mode`` high,
+because otherwise ``reset_sync`` releases it at a clock edge. ``CTRL.ack_enable``
+is cleared by the core reset alone (``core_rst_n``, whatever
+``s_axi_aresetn`` does) and changes only at a clock edge, so it is still 0 at
+the first edge after any core reset. The scheduler's own ``fct_on`` is reset
+to 0 in the same way, which the scheduler proof covers. With the register
+equal after every edge in reset, the mutant can differ only at that first
+edge, and the scheduler then ignores the request.
+
+Each proof was also run once on a change that does alter the design
+(``tests/cases/proof_*_bad.sed``), and each ended in FAIL with a
+counterexample from reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - bad input
+     - result
+   * - ``stats_position``
+     - position 9 also selected for every VC counter
+     - FAIL, accumulator 9 of VC 0 taken one cycle after reset
+   * - ``checker_gate``
+     - gate closed in the cycle before an end word
+     - FAIL, ``in_order`` and ``window_error`` differ
+   * - ``parser_controls``
+     - ``vc_close`` taken one stage early
+     - FAIL at step 5
+   * - ``accept_in_reset``
+     - ``rx_accept_valid`` held once set
+     - FAIL at step 1
+   * - ``scheduler_first_cycle``
+     - ACK requests taken whatever ``CTRL.ack_enable`` holds
+     - FAIL, the control-word requests differ
+
+In the last run the five proofs took 1 min 31 s together, 60 s of it the
+checker's PDR run, and the five bad inputs 28 s. The mutants as
+proven are our RTL reading of the command's netlist edits, which
+``tests/cases/proof_stats_position9.sed`` and
+``tests/cases/proof_accept_noreset.sed`` write down. Mutant 16 needs no edit
+because the always-open gate is the plain ``vc_checker``.
 
 With each of the three switched on, every register read of all eleven runs
 returned the same data as without it, and every run passed.
@@ -202,7 +288,8 @@ returned the same data as without it, and every run passed.
 Known weaknesses
 ----------------
 
-* The three survivors above stay until the command can decide them.
+* The three survivors above stay in the command's count until it can decide
+  them. Our proofs of them are not part of the sign-off.
 * ``LOG_DROPPED`` saturation and the restart of a VC with a descriptor read
   in flight are not simulated.
 * The bench sets the injector's start at the write response, not at the
