@@ -147,7 +147,7 @@ include flow/handoff.mk
 # and fails when it cannot run.
 CHECKS_DIR ?= $(CURDIR)/build/checks
 SIGNOFF_REPORT ?= build/signoff/batara_lct/report.json
-CHECKS := rules scan_shift xprop_rtl xprop_netlist utilization clocks bench pins abstract views
+CHECKS := rules scan_shift xprop_rtl xprop_netlist utilization clocks bench pins pin_order abstract views models
 check_log = >$(CHECKS_DIR)/$(1).log 2>&1; status=$$?; tail -1 $(CHECKS_DIR)/$(1).log; exit $$status
 
 checks: $(addprefix check-,$(CHECKS))
@@ -187,6 +187,13 @@ check-abstract: $(HANDOFF_DIR)/batara_lct.lef | $(CHECKS_DIR)
 
 check-views: handoff-lef handoff-lib handoff-netlist handoff-sdc | $(CHECKS_DIR)
 	python3 scripts/targets.py views --dir $(HANDOFF_DIR) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json $(call check_log,views)
+
+check-pin_order: $(HANDOFF_DIR)/batara_lct.pins.csv | $(CHECKS_DIR)
+	python3 scripts/targets.py pin-order --odb $(HANDOFF_ODB) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json \
+	  --pin-order $< $(call check_log,pin_order)
+
+check-models: handoff-lib $(handoff_spef) | $(CHECKS_DIR)
+	python3 scripts/targets.py models --odb $(HANDOFF_ODB) --dir $(HANDOFF_DIR) $(call check_log,models)
 
 # Each own check on its bad inputs from tests/cases, which it must fail
 checks-fail: $(HANDOFF_ODB) handoff-lef handoff-lib handoff-netlist handoff-sdc $(handoff_spef) | $(CHECKS_DIR)

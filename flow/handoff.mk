@@ -68,7 +68,8 @@ $(HANDOFF_DIR)/batara_lct.v $(HANDOFF_DIR)/batara_lct.pg.v &: $(HANDOFF_ODB) flo
 
 # Parasitics
 # The platform has one extraction rules file with one process model, so one
-# nominal SPEF serves every corner.
+# nominal SPEF is extracted. Each timing model's session writes the copy for
+# its corner that sign-off reads (batara_lct_CORNER.spef).
 $(handoff_spef): $(HANDOFF_ODB) flow/scripts/handoff_spef.tcl
 	@mkdir -p $(@D)
 	HANDOFF_ODB=$< HANDOFF_SPEF=$@ HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
@@ -89,8 +90,9 @@ $(HANDOFF_DIR)/batara_lct_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/batara_lct.func.s
 	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(handoff_spef) \
 	  $(HANDOFF_OPENROAD) flow/scripts/handoff_lib.tcl >$@.log 2>&1 || (tail -20 $@.log; rm -f $@; false)
 
-# Pin order, held to the floorplan and the database first
-$(HANDOFF_DIR)/batara_lct.pins.csv: $(HANDOFF_FLOORPLAN)/pin_order.csv $(HANDOFF_FLOORPLAN)/floorplan.json $(HANDOFF_ODB)
+# Pin order, written from the database and kept once it matches the
+# floorplan and the lane block's order
+$(HANDOFF_DIR)/batara_lct.pins.csv: $(HANDOFF_ODB) $(HANDOFF_FLOORPLAN)/floorplan.json doc/interface.rst
 	@mkdir -p $(@D)
-	python3 scripts/targets.py pins --odb $(HANDOFF_ODB) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json --pin-order $<
-	cp $< $@
+	python3 scripts/targets.py pin-order --odb $(HANDOFF_ODB) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json --write $@.new
+	mv $@.new $@

@@ -605,14 +605,155 @@ def check_pin_order_file(path, planned):
     return problems
 
 
+# Hand-off pin order, written from the database
+# Each signal pin gets its edge, its index along that edge (west to east on
+# the south and north edges, south to north on the others), direction,
+# layer and the point where its centre meets the edge. The streams on the
+# south edge must follow the lane block's order, built from the word layout
+# in the interface document: the handshake pins, then symbol by symbol,
+# eight data bits and then their K flag.
+INTERFACE_DOC = ROOT / "doc" / "interface.rst"
+PIN_ORDER_HEADER = "edge,index,pin,direction,layer,x_um,y_um"
+EDGES = ("south", "north", "west", "east")
+
+PIN_TCL = r"""
+read_db $::env(TARGETS_ODB)
+set block [ord::get_db_block]
+proc um { value } { return [expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}] }
+set out [open $::env(TARGETS_OUT) w]
+set die [$block getDieArea]
+puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "pin [$bterm getName] [$bterm getIoType] [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+    }
+  }
+}
+puts $out "end"
+close $out
+"""
+
+
+def database_pin_order(odb):
+    lines = openroad(PIN_TCL, {"TARGETS_ODB": str(existing(odb, "database"))}).splitlines()
+    if not lines or lines[-1] != "end" or not lines[0].startswith("die "):
+        raise Fail("the pin report of %s is cut short" % odb)
+    die = [number(w, "die") for w in lines[0].split()[1:]]
+    pins = {}
+    for line in lines[1:-1]:
+        words = line.split()
+        if len(words) != 8 or words[0] != "pin":
+            raise Fail("unparsed line in the pin report: %r" % line)
+        if words[1] in pins:
+            raise Fail("%s has more than one shape" % words[1])
+        pins[words[1]] = (words[2], words[3], [number(w, "pin") for w in words[4:]])
+    rows = []
+    for name, (direction, layer, box) in pins.items():
+        touching = [edge for edge, hit in zip(EDGES, (box[1] <= die[1], box[3] >= die[3], box[0] <= die[0], box[2] >= die[2])) if hit]
+        if len(touching) != 1:
+            raise Fail("%s touches %s of the die's edges" % (name, " and ".join(touching) or "none"))
+        edge = touching[0]
+        x = (box[0] + box[2]) / 2 if edge in ("south", "north") else die[0] if edge == "west" else die[2]
+        y = (box[1] + box[3]) / 2 if edge in ("west", "east") else die[1] if edge == "south" else die[3]
+        rows.append([edge, 0, name, direction, layer, x, y])
+    rows.sort(key=lambda r: (EDGES.index(r[0]), r[5] if r[0] in ("south", "north") else r[6]))
+    for edge in EDGES:
+        for index, row in enumerate(r for r in rows if r[0] == edge):
+            row[1] = index
+    return rows
+
+
+def pin_order_text(rows):
+    return "\n".join([PIN_ORDER_HEADER] + ["%s,%d,%s,%s,%s,%.3f,%.3f" % tuple(r) for r in rows]) + "\n"
+
+
+def lane_block_order(path):
+    """South-edge order of both streams from the word layout of the interface document."""
+    text = " ".join(rst_section(existing(path, "interface document").read_text(), "Words and beats", path))
+    text = re.sub(r"\s+", " ", text)
+    word = re.search(r"A word is (\d+) bits: (\d+) data bits and four K flags, one per byte\.", text)
+    beat = re.search(r"Bits (\d+):(\d+) of a beat are the first word \(word 0\) and bits (\d+):(\d+) the second \(word 1\)\.", text)
+    byte = re.search(r"bits (\d+):(\d+) are data bytes 0 to 3 \(byte 0 in bits (\d+):(\d+)\) and bits (\d+):(\d+) are the K flags of bytes 0 to 3\.", text)
+    if not word or not beat or not byte:
+        raise Fail("the Words and beats section of %s does not give the word, beat and byte layout in the form this check reads" % path)
+    width, data = int(word.group(1)), int(word.group(2))
+    bases = [int(beat.group(2)), int(beat.group(4))]
+    if (int(beat.group(1)) - bases[0] + 1, int(beat.group(3)) - bases[1] + 1) != (width, width) or \
+            (int(byte.group(1)), int(byte.group(2)), int(byte.group(3)), int(byte.group(4))) != (data - 1, 0, 7, 0) or \
+            (int(byte.group(5)), int(byte.group(6))) != (width - 1, data):
+        raise Fail("the word layout of %s does not add up: %s, %s" % (path, beat.group(0), byte.group(0)))
+    order = []
+    for prefix in ("tx", "rx"):
+        order += ["%s_valid" % prefix, "%s_ready" % prefix]
+        for base in bases:
+            for symbol in range(data // 8):
+                order += ["%s_data[%d]" % (prefix, base + 8 * symbol + bit) for bit in range(8)]
+                order.append("%s_data[%d]" % (prefix, base + data + symbol))
+    return order
+
+
+def check_pin_order(args):
+    rows = database_pin_order(args.odb)
+    text = pin_order_text(rows)
+    problems = []
+    if args.write:
+        Path(args.write).write_text(text)
+        print("wrote %s" % args.write)
+    if args.pin_order:
+        given = existing(args.pin_order, "pin order").read_text().splitlines()
+        if not given or given[0] != PIN_ORDER_HEADER:
+            raise Fail("%s does not start with %s" % (args.pin_order, PIN_ORDER_HEADER))
+        written = text.splitlines()
+        if given != written:
+            first = next((g for g, w in zip(given, written) if g != w), None)
+            problems.append("%s differs from the database%s" % (
+                args.pin_order, " at %r" % first if first else ", %d lines against %d" % (len(given), len(written))))
+
+    # The streams in the lane block's order
+    south = [r[2] for r in rows if r[0] == "south"]
+    wanted = lane_block_order(args.doc)
+    if south != wanted:
+        first = next((i for i, (a, b) in enumerate(zip(south, wanted)) if a != b), min(len(south), len(wanted)))
+        problems.append("south edge out of the lane block's order at index %d: %s, %s expects %s" % (
+            first, south[first] if first < len(south) else "no pin", args.doc, wanted[first] if first < len(wanted) else "no pin"))
+
+    # The floorplan's places
+    plan = load_json(args.floorplan, "floorplan")
+    if not plan.get("pins"):
+        raise Fail("floorplan.json lists no pins")
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / "batara_lct.pins.csv"
+        path.write_text(text)
+        problems += [p.replace(str(path), "the database's pin order") for p in check_pin_order_file(path, plan["pins"])]
+    for edge in EDGES:
+        print("%-5s %3d pins, %s to %s" % (edge, sum(1 for r in rows if r[0] == edge),
+                                          next((r[2] for r in rows if r[0] == edge), "-"),
+                                          next((r[2] for r in reversed(rows) if r[0] == edge), "-")))
+    print("south edge against %s: %d pins in the lane block's order" % (args.doc, len(wanted)))
+    return problems
+
+
 # Abstract
-def metal5_spacing():
-    """Metal5 spacing table of the technology LEF, as (widths, lengths, rows)."""
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYERS = ("TopVia2", "TopMetal2")
+
+
+def routing_layer(name):
+    """Pitch, width and spacing table of a routing layer in the technology LEF."""
     text = existing(TECH_LEF, "technology LEF").read_text()
-    layer = re.search(r"^LAYER Metal5\b(.*?)^END Metal5", text, re.S | re.M)
-    table = layer and re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", layer.group(1))
-    if not table:
-        raise Fail("no Metal5 spacing table in %s" % TECH_LEF)
+    layer = re.search(r"^LAYER %s\b(.*?)^END %s" % (name, name), text, re.S | re.M)
+    if not layer:
+        raise Fail("no layer %s in %s" % (name, TECH_LEF))
+    pitch = re.search(r"^\s*PITCH\s+(\S+)\s*;", layer.group(1), re.M)
+    width = re.search(r"^\s*WIDTH\s+(\S+)\s*;", layer.group(1), re.M)
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", layer.group(1))
+    if not pitch or not width or not table:
+        raise Fail("no pitch, width or spacing table for %s in %s" % (name, TECH_LEF))
     words = table.group(1).split()
     first = words.index("WIDTH")
     lengths = [number(w, "spacing table") for w in words[:first]]
@@ -620,15 +761,88 @@ def metal5_spacing():
     for chunk in " ".join(words[first:]).split("WIDTH")[1:]:
         values = [number(w, "spacing table") for w in chunk.split()]
         if len(values) != len(lengths) + 1:
-            raise Fail("unparsed Metal5 spacing row %r" % chunk)
+            raise Fail("unparsed %s spacing row %r" % (name, chunk))
         rows.append((values[0], values[1:]))
-    return lengths, rows
+    return {"pitch": number(pitch.group(1), name), "width": number(width.group(1), name), "table": (lengths, rows)}
 
 
 def spacing(table, width, length):
     lengths, rows = table
     row = [r for w, r in rows if width >= w][-1]
     return [s for l, s in zip(lengths, row) if length >= l][-1]
+
+
+def lef_macro(path):
+    """SIZE, pins and obstructions of the one MACRO in an abstract."""
+    text = existing(path, "abstract").read_text()
+    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M)
+    if not macro:
+        raise Fail("%s holds no MACRO" % path)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(2), re.M)
+    if not size:
+        raise Fail("%s has no SIZE" % path)
+    if not re.search(r"^\s*OBS\b", macro.group(2), re.M):
+        raise Fail("%s has no OBS section" % path)
+    pins = {}
+    obstructions = {}
+    pin = None
+    layer = None
+    for line in macro.group(2).splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "PIN" and len(words) == 2:
+            pin = {"direction": None, "use": None, "shapes": []}
+            pins[words[1]] = pin
+            layer = None
+        elif words[0] == "OBS":
+            pin = None
+            layer = None
+        elif words[0] == "END" and pin is not None and len(words) == 2 and words[1] in pins:
+            pin = None
+        elif words[0] == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "POLYGON":
+            raise Fail("%s has a polygon on %s, which this check does not read" % (path, layer))
+        elif words[0] == "RECT":
+            if len(words) != 5 or layer is None:
+                raise Fail("unparsed line in %s: %r" % (path, line))
+            box = [number(w, path) for w in words[1:]]
+            if pin is not None:
+                pin["shapes"].append((layer, box))
+            else:
+                obstructions.setdefault(layer, []).append(box)
+    return (number(size.group(1), path), number(size.group(2), path)), pins, obstructions
+
+
+def uncovered(die, boxes):
+    """Parts of the die that no box covers, as (x0, y0, x1, y1)."""
+    xs = sorted({die[0], die[2]} | {min(max(b[0], die[0]), die[2]) for b in boxes}
+                | {min(max(b[2], die[0]), die[2]) for b in boxes})
+    holes = []
+    for x0, x1 in zip(xs, xs[1:]):
+        if x1 - x0 < 1e-6:
+            continue
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= x0 + 1e-6 and b[2] >= x1 - 1e-6)
+        top = die[1]
+        for y0, y1 in spans + [(die[3], die[3])]:
+            if y0 > top + 1e-6:
+                holes.append((x0, top, x1, min(y0, die[3])))
+            top = max(top, y1)
+    return holes
+
+
+def grown(box, margin, die):
+    return [max(box[0] - margin, die[0]), max(box[1] - margin, die[1]),
+            min(box[2] + margin, die[2]), min(box[3] + margin, die[3])]
+
+
+def overlaps(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
 
 
 def check_abstract(args):
@@ -641,71 +855,117 @@ def check_abstract(args):
     die = facts["die"]
     if die[0] != 0 or die[1] != 0:
         raise Fail("the die of %s does not start at 0 0, so the abstract's coordinates cannot be compared" % args.odb)
-    table = metal5_spacing()
-
-    text = existing(args.lef, "abstract").read_text()
-    macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M)
-    if not macro:
-        raise Fail("%s holds no MACRO" % args.lef)
-    if not re.search(r"^\s*OBS\b", macro.group(2), re.M):
-        raise Fail("%s has no OBS section" % args.lef)
-    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(2), re.M)
-    if not size:
-        raise Fail("%s has no SIZE" % args.lef)
+    layers = {name: routing_layer(name) for name in SIGNAL_LAYERS}
+    (width, height), pins, obstructions = lef_macro(args.lef)
     problems = []
-    width, height = number(size.group(1), args.lef), number(size.group(2), args.lef)
     if abs(width - die[2]) > 1e-3 or abs(height - die[3]) > 1e-3:
         problems.append("SIZE %.3f BY %.3f, the die is %.3f by %.3f um" % (width, height, die[2], die[3]))
 
-    # Metal5 shapes against the reserved tracks
-    layer = None
-    section = None
-    shapes = 0
-    covered = []
-    for line in macro.group(2).splitlines():
-        words = line.replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "LAYER":
-            layer = words[1]
-        elif words[0] in ("PIN", "OBS"):
-            layer = None
-            section = words[0]
-        elif words[0] == "POLYGON" and layer == "Metal5":
-            raise Fail("%s has a Metal5 polygon, which this check does not read" % args.lef)
-        elif words[0] == "RECT" and layer == "Metal5":
-            if len(words) != 5:
-                raise Fail("unparsed line in %s: %r" % (args.lef, line))
-            x0, y0, x1, y1 = (number(w, args.lef) for w in words[1:])
-            shapes += 1
-            keep = wire / 2 + spacing(table, min(x1 - x0, y1 - y0), x1 - x0)
-            for y in reserved:
-                if y0 - keep < y - 1e-6 and y + 1e-6 < y1 + keep:
-                    problems.append("Metal5 shape %.3f %.3f %.3f %.3f lies within %.2f um of the reserved track at y = %.2f"
-                                    % (x0, y0, x1, y1, keep, y))
-                    break
-            if section == "OBS" and x0 <= 0 and x1 >= die[2]:
-                covered.append((y0, y1))
-    if shapes == 0:
-        problems.append("the abstract has no Metal5 shape, so Metal5 is left open everywhere")
+    # Signal pins where the database has them
+    supply = {"VDD": "POWER", "VSS": "GROUND"}
+    signals = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
+    wanted = {name for name in facts["pins"] if name not in supply}
+    misplaced = []
+    for names, what in ((sorted(wanted - set(signals)), "database pins are not in the abstract"),
+                        (sorted(set(signals) - wanted), "signal pins of the abstract are not in the database")):
+        if names:
+            problems.append("%d %s, such as %s" % (len(names), what, names[0]))
+    for name in sorted(wanted & set(signals)):
+        shapes = sorted((layer, [round(v, 3) for v in box]) for layer, box in signals[name]["shapes"])
+        placed = sorted((layer, [round(v, 3) for v in box]) for layer, box in facts["pins"][name])
+        if not shapes or any(layer not in SIGNAL_LAYERS for layer, _ in shapes):
+            misplaced.append("%s on %s" % (name, ", ".join(sorted({l for l, _ in shapes})) or "no layer"))
+        elif shapes != placed:
+            misplaced.append("%s on %s, the database has it on %s" % (name, shapes[0][0], placed[0][0] if placed else "none"))
+    if misplaced:
+        problems.append("%d signal pins are not on their own layer and place, such as %s" % (len(misplaced), misplaced[0]))
 
-    # Every other Metal5 track is closed, or the chip could route over our wires
-    gaps = []
-    top = 0.0
-    for y0, y1 in sorted(covered):
-        if y0 > top:
-            gaps.append((top, y0))
-        top = max(top, y1)
-    if top < die[3]:
-        gaps.append((top, die[3]))
-    open_tracks = [y for y in tracks if y not in reserved and any(a < y < b for a, b in gaps)]
-    if open_tracks:
-        problems.append("%d Metal5 tracks other than the reserved ones are left open, the first at y = %.2f"
-                        % (len(open_tracks), open_tracks[0]))
-    print("%s: %d Metal5 shapes against %d reserved tracks (y = %.2f + %.2f n um), %d openings"
-          % (args.lef, shapes, len(reserved), reserved[0], step * every, len(gaps)))
-    if len(problems) > 5:
-        problems = problems[:5] + ["%d problems in all" % len(problems)]
+    # Supply pins on TopMetal1 alone
+    for name, use in sorted(supply.items()):
+        pin = pins.get(name)
+        if pin is None or pin["use"] != use:
+            problems.append("%s is not a pin with USE %s" % (name, use))
+            continue
+        layers_used = sorted({layer for layer, _ in pin["shapes"]})
+        if layers_used != [SUPPLY_LAYER]:
+            problems.append("%s has shapes on %s, not on %s alone" % (name, ", ".join(layers_used) or "no layer", SUPPLY_LAYER))
+        placed = sorted([round(v, 3) for v in box] for layer, box in facts["pins"].get(name, []) if layer == SUPPLY_LAYER)
+        shapes = sorted([round(v, 3) for v in box] for layer, box in pin["shapes"] if layer == SUPPLY_LAYER)
+        if placed and shapes != placed:
+            problems.append("%s has %d %s shapes, the database %d in other places" % (name, len(shapes), SUPPLY_LAYER, len(placed)))
+
+    # Nothing of ours on the chip's layers
+    for layer in CHIP_LAYERS:
+        found = len(obstructions.get(layer, [])) + sum(1 for p in pins.values() for l, _ in p["shapes"] if l == layer)
+        if found:
+            problems.append("%d shapes on %s, which belongs to the chip" % (found, layer))
+
+    # Signal layers closed except at each pin
+    # A pin keeps the layer's spacing clear of obstructions, and an opening
+    # may reach one pitch beyond its pin. Metal5 is judged with its tracks.
+    for name in SIGNAL_LAYERS:
+        rule = layers[name]
+        boxes = obstructions.get(name, [])
+        pin_boxes = [box for p in signals.values() for layer, box in p["shapes"] if layer == name]
+        blocked = [box for box in pin_boxes if any(overlaps(grown(box, spacing(rule["table"], 0, 0), die), b) for b in boxes)]
+        if blocked:
+            problems.append("%s: %d pins lie under an obstruction or within %.2f um of one, such as %.3f %.3f %.3f %.3f"
+                            % ((name, len(blocked), spacing(rule["table"], 0, 0)) + tuple(blocked[0])))
+        if name == "Metal5":
+            continue
+        holes = uncovered(die, boxes + [grown(box, rule["pitch"], die) for box in pin_boxes])
+        if holes:
+            problems.append("%s: %d openings away from every pin, the first %.3f %.3f %.3f %.3f"
+                            % ((name, len(holes)) + tuple(holes[0])))
+
+    # Metal5 shapes against the reserved tracks
+    table = layers["Metal5"]["table"]
+    metal5 = obstructions.get("Metal5", []) + [box for p in pins.values() for layer, box in p["shapes"] if layer == "Metal5"]
+    closed = []
+    for x0, y0, x1, y1 in metal5:
+        keep = wire / 2 + spacing(table, min(x1 - x0, y1 - y0), x1 - x0)
+        for y in reserved:
+            if y0 - keep < y - 1e-6 and y + 1e-6 < y1 + keep:
+                closed.append("%.3f %.3f %.3f %.3f lies within %.2f um of the reserved track at y = %.2f"
+                              % (x0, y0, x1, y1, keep, y))
+                break
+    if not metal5:
+        problems.append("the abstract has no Metal5 shape, so Metal5 is left open everywhere")
+    if closed:
+        problems.append("%d Metal5 shapes close a reserved track: %s" % (len(closed), closed[0]))
+
+    # Every Metal5 opening is a reserved track or a pin's
+    holes = uncovered(die, metal5 + [grown(box, layers["Metal5"]["pitch"], die)
+                                     for p in signals.values() for layer, box in p["shapes"] if layer == "Metal5"])
+    stray = []
+    spans = {}
+    for x0, y0, x1, y1 in holes:
+        inside = [y for y in tracks if y0 < y < y1]
+        if not inside or any(y not in reserved for y in inside):
+            stray.append((x0, y0, x1, y1, [y for y in inside if y not in reserved]))
+        for y in inside:
+            spans.setdefault(y, []).append((x0, x1))
+    if stray:
+        x0, y0, x1, y1, others = stray[0]
+        what = "the track at y = %.2f, which is not reserved" % others[0] if others else "no track"
+        problems.append("%d Metal5 openings are not reserved tracks, the first %.3f %.3f %.3f %.3f holding %s"
+                        % (len(stray), x0, y0, x1, y1, what))
+
+    # and each reserved track is open from edge to edge
+    open_tracks = 0
+    for y in reserved:
+        reach = die[0]
+        for x0, x1 in sorted(spans.get(y, [])):
+            if x0 <= reach + 1e-6:
+                reach = max(reach, x1)
+        open_tracks += reach >= die[2] - 1e-6
+    if open_tracks != len(reserved):
+        problems.append("%d of %d reserved tracks are open from edge to edge" % (open_tracks, len(reserved)))
+    print("%s: %d signal pins, %d Metal5 shapes against %d reserved tracks (y = %.2f + %.2f n um), %d open edge to edge"
+          % (args.lef, len(signals), len(metal5), len(reserved), reserved[0], step * every, open_tracks))
+    for name in SIGNAL_LAYERS + (SUPPLY_LAYER,) + CHIP_LAYERS:
+        print("  %-10s %4d obstruction rectangles, %4d pin shapes" % (
+            name, len(obstructions.get(name, [])), sum(1 for p in pins.values() for l, _ in p["shapes"] if l == name)))
     return problems
 
 
@@ -807,6 +1067,400 @@ def check_views(args):
     return problems
 
 
+# Timing models against the block's own timing
+# Each corner is timed in its own session, with that corner's Liberty and the
+# SPEF copy that sign-off reads, from the hand-off constraints as the model
+# writer reads them. write_timing_model sets port delays, loads and derates
+# aside, so the session does the same, launches every input at the capturing
+# clock's edge and puts the SDC's 10 fF on every output.
+MODEL_LIBS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
+    "typ": ("sg13g2_stdcell_typ_1p20V_25C.lib", "typ_1p20V_25C"),
+}
+SPEF_SCALE = {"slow": "1.12", "fast": "0.88", "typ": "1"}
+MODEL_LOAD_PF = 0.010
+MODEL_TOLERANCE_NS = 0.005
+MODEL_TOLERANCE = 0.01
+
+MODEL_TCL = r"""
+read_db $::env(TARGETS_ODB)
+foreach lib $::env(TARGETS_LIBS) {
+  read_liberty $lib
+}
+
+# Constraints without port delays and the clock ports' driving cells
+set handle [open $::env(TARGETS_SDC)]
+set lines [split [read $handle] \n]
+close $handle
+set kept {}
+set dropped 0
+foreach line $lines {
+  if {[regexp {^set_driving_cell .*\[get_ports \{(clk|s_axi_aclk)\}\]$} $line]} {
+    incr dropped
+    continue
+  }
+  if {[regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped != 2} {
+  error "$dropped driving-cell lines for clk and s_axi_aclk in $::env(TARGETS_SDC), expected two"
+}
+set sdc [file rootname $::env(TARGETS_OUT)].sdc
+set handle [open $sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc $sdc
+read_spef $::env(TARGETS_SPEF)
+foreach type {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $type
+  set_timing_derate -late 1.0 $type
+}
+set_load $::env(TARGETS_LOAD) [all_outputs]
+
+set out [open $::env(TARGETS_OUT) w]
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $sources} {
+    lappend inputs $port
+  }
+}
+proc ns {seconds} { format %.5f [expr {$seconds * 1e9}] }
+proc source {clock} { get_full_name [lindex [get_property $clock sources] 0] }
+proc edge {clock_edge} { return "[source [$clock_edge clock]] [expr {[$clock_edge transition] == "^" ? "rising" : "falling"}]" }
+
+# Setup and hold of each input, the worst over its endpoints
+# Inputs are launched by the capturing clock, one clock at a time, so that
+# the launch is at time 0 as in the model.
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock $inputs
+  foreach port $inputs {
+    foreach transition {rise fall} {
+      foreach {delay check} {max setup min hold} {
+        array unset worst
+        foreach end [sta::find_timing_paths -${transition}_from $port -path_delay $delay \
+                       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+          set clock_edge [$end target_clk_edge]
+          if {[$end is_unconstrained] || $clock_edge == "NULL" || [$clock_edge clock] != $clock} {
+            continue
+          }
+          set arrival [$end data_arrival_time]
+          set latency [$end target_clk_delay]
+          if {$check == "setup"} {
+            set value [expr {$arrival - $latency + [$end margin]}]
+          } else {
+            set value [expr {$latency - $arrival + [$end margin]}]
+          }
+          set key [edge $clock_edge]
+          if {![info exists worst($key)] || $value > $worst($key)} {
+            set worst($key) $value
+          }
+        }
+        foreach key [lsort [array names worst]] {
+          puts $out "$check [get_full_name $port] $key $transition [ns $worst($key)]"
+        }
+      }
+    }
+  }
+}
+
+# Clock to each output, launched by one clock at a time
+foreach clock [all_clocks] {
+  set_output_delay 0 -clock $clock [all_outputs]
+  foreach delay {max min} {
+    if {[llength [sta::find_timing_paths -fall_from $clock -to [all_outputs] -path_delay $delay -group_path_count 1]] > 0} {
+      puts $out "falling [source $clock]"
+    }
+    foreach transition {rise fall} {
+      foreach end [sta::find_timing_paths -rise_from $clock -${transition}_to [all_outputs] -path_delay $delay \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} {
+          continue
+        }
+        puts $out "output_$delay [get_full_name [$end pin]] [source $clock] rising $transition [ns [$end data_arrival_time]]"
+      }
+    }
+  }
+}
+
+# Clock insertion delay over the register and macro clock pins
+# Pin arrivals count from the clock's first edge, so the falling edge's
+# time in the waveform is taken off its arrivals.
+foreach clock [all_clocks] {
+  foreach transition {rise fall} edge_time [$clock waveform] {
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      lappend early [expr {[get_property $pin arrival_min_$transition] - $edge_time * 1e9}]
+      lappend late [expr {[get_property $pin arrival_max_$transition] - $edge_time * 1e9}]
+    }
+    if {[llength $early] > 0} {
+      puts $out "tree_min [source $clock] $transition [format %.5f [tcl::mathfunc::min {*}$early]]"
+      puts $out "tree_max [source $clock] $transition [format %.5f [tcl::mathfunc::max {*}$late]]"
+    }
+  }
+}
+puts $out "end"
+close $out
+"""
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', re.S)
+
+
+def liberty_tokens(text, path):
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise Fail("unparsed text in %s at offset %d: %r" % (path, position, text[position:position + 40]))
+        token = match.group(0)
+        position = match.end()
+        if not token.isspace() and not token.startswith("/*") and token != "\\\n":
+            tokens.append(token)
+    return tokens
+
+
+def liberty_group(tokens, start, path):
+    """Statements from tokens[start] to the closing brace, as (attributes, groups, next index)."""
+    attributes = []
+    groups = []
+    i = start
+    while i < len(tokens) and tokens[i] != "}":
+        name = tokens[i]
+        if i + 1 >= len(tokens):
+            raise Fail("%s is cut short after %r" % (path, name))
+        if tokens[i + 1] == ":":
+            end = tokens.index(";", i + 2) if ";" in tokens[i + 2:i + 40] else -1
+            if end < 0:
+                raise Fail("unparsed attribute %r in %s" % (name, path))
+            attributes.append((name, [t.strip('"') for t in tokens[i + 2:end]]))
+            i = end + 1
+        elif tokens[i + 1] == "(":
+            close = i + 2
+            while close < len(tokens) and tokens[close] != ")":
+                close += 1
+            if close >= len(tokens) - 1:
+                raise Fail("%s is cut short in %r" % (path, name))
+            args = [t.strip('"') for t in tokens[i + 2:close] if t != ","]
+            if tokens[close + 1] == "{":
+                inner_attributes, inner_groups, after = liberty_group(tokens, close + 2, path)
+                if after >= len(tokens):
+                    raise Fail("%s is cut short: group %s(%s) is not closed" % (path, name, ",".join(args)))
+                groups.append({"type": name, "args": args, "attributes": inner_attributes, "groups": inner_groups})
+                i = after + 1
+            elif tokens[close + 1] == ";":
+                attributes.append((name, args))
+                i = close + 2
+            else:
+                raise Fail("unparsed statement %r in %s" % (name, path))
+        else:
+            raise Fail("unparsed statement %r in %s" % (name, path))
+    return attributes, groups, i
+
+
+def liberty_library(path):
+    tokens = liberty_tokens(existing(path, "timing model").read_text(), path)
+    attributes, groups, after = liberty_group(tokens, 0, path)
+    if attributes or len(groups) != 1 or groups[0]["type"] != "library" or after != len(tokens):
+        raise Fail("%s does not hold exactly one library group" % path)
+    return groups[0]
+
+
+def attribute(group, name, path, default=None):
+    values = [args for key, args in group["attributes"] if key == name]
+    if not values:
+        if default is not None:
+            return default
+        raise Fail("%s %s(%s) has no %s" % (path, group["type"], ",".join(group["args"]), name))
+    return values[0]
+
+
+def table(group, path):
+    values = [number(v, path) for v in ",".join(attribute(group, "values", path)).split(",")]
+    index = [number(v, path) for v in ",".join(attribute(group, "index_1", path, [""])).split(",") if v.strip()]
+    if len(values) != max(1, len(index)):
+        raise Fail("a %s table of %s has %d values for %d indices" % (group["type"], path, len(values), len(index)))
+    return index, values
+
+
+def lookup(index, values, x):
+    if not index:
+        return values[0]
+    i = max(1, min(len(index) - 1, sum(1 for v in index if v < x)))
+    x0, x1, y0, y1 = index[i - 1], index[i], values[i - 1], values[i]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def model_arcs(path):
+    """Arcs of a timing model: (check, pin, clock, edge, transition) to ns."""
+    library = liberty_library(path)
+    if attribute(library, "time_unit", path) != ["1ns"]:
+        raise Fail("%s has time_unit %s, not 1ns" % (path, attribute(library, "time_unit", path)))
+    if attribute(library, "capacitive_load_unit", path) != ["1", "pF"]:
+        raise Fail("%s has capacitive_load_unit %s, not 1 pF" % (path, attribute(library, "capacitive_load_unit", path)))
+    cells = [g for g in library["groups"] if g["type"] == "cell" and g["args"] == ["batara_lct"]]
+    if len(cells) != 1:
+        raise Fail("%s has no cell batara_lct" % path)
+    pins = [g for g in cells[0]["groups"] if g["type"] == "pin"]
+    for bus in (g for g in cells[0]["groups"] if g["type"] == "bus"):
+        pins += [g for g in bus["groups"] if g["type"] == "pin"]
+    if not pins:
+        raise Fail("%s has no pins" % path)
+    arcs = {}
+    checks = {"setup_rising": ("setup", "rising"), "setup_falling": ("setup", "falling"),
+              "hold_rising": ("hold", "rising"), "hold_falling": ("hold", "falling"),
+              "rising_edge": ("output", "rising"), "falling_edge": ("output", "falling")}
+    for pin in pins:
+        name = pin["args"][0]
+        for timing in (g for g in pin["groups"] if g["type"] == "timing"):
+            kind = attribute(timing, "timing_type", path)[0]
+            tables = {g["type"]: g for g in timing["groups"]}
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                for transition in ("rise", "fall"):
+                    if "cell_" + transition not in tables:
+                        raise Fail("%s: the %s arc of %s has no cell_%s table" % (path, kind, name, transition))
+                    index, values = table(tables["cell_" + transition], path)
+                    arcs["tree_" + kind[:3], name, name, "", transition] = values[0]
+            elif kind in checks:
+                check, edge = checks[kind]
+                clock = attribute(timing, "related_pin", path)[0]
+                for transition in ("rise", "fall"):
+                    group = tables.get(("cell_%s" if check == "output" else "%s_constraint") % transition)
+                    if group is None:
+                        continue
+                    index, values = table(group, path)
+                    if check == "output":
+                        load = MODEL_LOAD_PF + number(attribute(pin, "capacitance", path)[0], path)
+                        arcs["output", name, clock, edge, transition] = lookup(index, values, load)
+                    else:
+                        arcs[check, name, clock, edge, transition] = values[0]
+            else:
+                raise Fail("%s: pin %s has a %s arc, which this check does not compare" % (path, name, kind))
+    return arcs
+
+
+def spef_scaled(nominal, corner_spef, corner):
+    """The corner's SPEF is the nominal one with sign-off's capacitance scale in its header."""
+    wanted = "*C_UNIT %s PF" % SPEF_SCALE[corner]
+    with open(existing(nominal, "parasitics")) as base, open(existing(corner_spef, "parasitics")) as copy:
+        for number_, (line, other) in enumerate(zip(base, copy), 1):
+            if line.startswith("*C_UNIT"):
+                if other.strip() != wanted:
+                    raise Fail("%s has %r, sign-off's %s corner reads %r" % (corner_spef, other.strip(), corner, wanted))
+            elif line != other and not line.startswith("*DATE"):
+                raise Fail("%s differs from %s at line %d" % (corner_spef, nominal, number_))
+        if base.readline() or copy.readline():
+            raise Fail("%s and %s differ in length" % (corner_spef, nominal))
+
+
+def block_arcs(args, corner):
+    cell_lib, sram_suffix = MODEL_LIBS[corner]
+    design = load_json(ROOT / "design.json", "design")
+    libs = [PLATFORM / "lib" / cell_lib] + [SRAM_LIB / ("%s_%s.lib" % (m, sram_suffix)) for m in design.get("macros", [])]
+    folder = Path(args.dir)
+    env = {
+        "TARGETS_ODB": str(existing(args.odb, "database")),
+        "TARGETS_LIBS": " ".join(str(existing(lib, "timing library")) for lib in libs),
+        "TARGETS_SDC": str(existing(folder / "batara_lct.func.sdc", "hand-off constraints")),
+        "TARGETS_SPEF": str(existing(folder / ("batara_lct_%s.spef" % corner), "parasitics")),
+        "TARGETS_LOAD": "%.4f" % MODEL_LOAD_PF,
+    }
+    lines = openroad(MODEL_TCL, env, timeout=3600).splitlines()
+    if not lines or lines[-1] != "end":
+        raise Fail("the timing report at the %s corner is cut short" % corner)
+    arcs = {}
+    earliest = {}
+    for line in lines[:-1]:
+        words = line.split()
+        if len(words) == 6 and words[0] in ("setup", "hold"):
+            arcs[words[0], words[1], words[2], words[3], words[4]] = number(words[5], "the timing report")
+        elif len(words) == 6 and words[0] == "output_max":
+            arcs["output", words[1], words[2], words[3], words[4]] = number(words[5], "the timing report")
+        elif len(words) == 6 and words[0] == "output_min":
+            earliest["output", words[1], words[2], words[3], words[4]] = number(words[5], "the timing report")
+        elif len(words) == 4 and words[0] in ("tree_min", "tree_max"):
+            arcs[words[0], words[1], words[1], "", words[2]] = number(words[3], "the timing report")
+        elif len(words) == 2 and words[0] == "falling":
+            raise Fail("%s corner: outputs are launched on a falling edge of %s, which this check does not time" % (corner, words[1]))
+        else:
+            raise Fail("unparsed line in the timing report: %r" % line)
+    if not any(k[0] == "setup" for k in arcs) or not any(k[0] == "output" for k in arcs):
+        raise Fail("%s corner: the timing report has no setup or no clock-to-output figure" % corner)
+    return arcs, earliest
+
+
+def describe(key):
+    check, pin, clock, edge, transition = key
+    if check.startswith("tree_"):
+        return "%s insertion %s (%s)" % ({"tree_min": "min", "tree_max": "max"}[check], pin, transition)
+    if check == "output":
+        return "%s to %s (%s)" % (clock, pin, transition)
+    return "%s of %s to %s %s (%s)" % (check, pin, clock, edge, transition)
+
+
+def check_models(args):
+    folder = Path(args.dir)
+    models = Path(args.models) if args.models else folder
+    problems = []
+    print("tolerance %.0f ps or %.0f%%, outputs at %.3f pF plus the pin's own capacitance"
+          % (1000 * MODEL_TOLERANCE_NS, 100 * MODEL_TOLERANCE, MODEL_LOAD_PF))
+    for corner in args.corners:
+        model = model_arcs(models / ("batara_lct_%s.lib" % corner))
+        spef_scaled(folder / "batara_lct.spef", folder / ("batara_lct_%s.spef" % corner), corner)
+        block, earliest = block_arcs(args, corner)
+        missed = []
+        worst = (0.0, None)
+        for key in sorted(set(model) | set(block)):
+            if key not in model:
+                missed.append("%s: %s is %.4f ns in the block and missing from the model" % (corner, describe(key), block[key]))
+                continue
+            if key not in block:
+                missed.append("%s: %s is %.4f ns in the model and not timed in the block" % (corner, describe(key), model[key]))
+                continue
+            error = model[key] - block[key]
+            if abs(error) > max(MODEL_TOLERANCE_NS, MODEL_TOLERANCE * abs(block[key])):
+                missed.append("%s: %s is %.4f ns in the model, %.4f ns in the block" % (corner, describe(key), model[key], block[key]))
+            if abs(error) > abs(worst[0]):
+                worst = (error, key)
+
+        # A clock-to-output arc holds one delay, the latest, and the chip
+        # times its hold checks with it too.
+        early = []
+        for key in sorted(earliest):
+            if key in model and model[key] - earliest[key] > max(MODEL_TOLERANCE_NS, MODEL_TOLERANCE * earliest[key]):
+                early.append((model[key] - earliest[key], key))
+        early.sort(reverse=True)
+
+        counts = {}
+        for key in model:
+            counts[key[0]] = counts.get(key[0], 0) + 1
+        print("%s: %d arcs (%s), %d differ or are missing, worst %+.2f ps at %s"
+              % (corner, len(model), ", ".join("%s %d" % item for item in sorted(counts.items())), len(missed),
+                 1000 * worst[0], describe(worst[1]) if worst[1] else "no arc"))
+        print("%s: %d of %d clock-to-output arcs are later than the earliest arrival by more than the tolerance%s"
+              % (corner, len(early), len(earliest), ", by up to %.3f ns at %s" % (early[0][0], describe(early[0][1])) if early else ""))
+        if early:
+            groups = {}
+            for _, key in early:
+                groups.setdefault(key[1].split("[")[0], set()).add(key[1])
+            print("%s: earliest arrival sooner at %s" % (corner, ", ".join("%s (%d pins)" % (name, len(pins)) for name, pins in sorted(groups.items()))))
+        problems += missed[:5] + (["%s: %d arcs in all differ or are missing" % (corner, len(missed))] if len(missed) > 5 else [])
+        if early:
+            gap, key = early[0]
+            problems.append("%s: %d clock-to-output arcs give the latest arrival only; the earliest, at %s, is %.4f ns, "
+                            "%.3f ns sooner than the model's %.4f ns" % (corner, len(early), describe(key), earliest[key], gap, model[key]))
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     checks = parser.add_subparsers(dest="check", required=True)
@@ -833,6 +1487,14 @@ def main():
     p.add_argument("--pin-order", help="hand-off pin order file to compare as well")
     p.set_defaults(run=check_pins)
 
+    p = checks.add_parser("pin-order", help="pin order written from the database, in the lane block's order")
+    p.add_argument("--odb", required=True)
+    p.add_argument("--floorplan", required=True, help="floorplan.json of the same run")
+    p.add_argument("--write", help="write the pin order file here")
+    p.add_argument("--pin-order", help="pin order file to hold to the database")
+    p.add_argument("--doc", default=str(INTERFACE_DOC), help="interface document with the word layout")
+    p.set_defaults(run=check_pin_order)
+
     p = checks.add_parser("abstract", help="reserved Metal5 tracks open in the LEF abstract")
     p.add_argument("--lef", required=True)
     p.add_argument("--odb", required=True, help="database the abstract was written from")
@@ -842,6 +1504,13 @@ def main():
     p.add_argument("--dir", required=True, help="hand-off folder")
     p.add_argument("--floorplan", required=True)
     p.set_defaults(run=check_views)
+
+    p = checks.add_parser("models", help="timing models against the block's own timing at each corner")
+    p.add_argument("--odb", required=True, help="database the models were written from")
+    p.add_argument("--dir", required=True, help="hand-off folder with the constraints and the SPEF of each corner")
+    p.add_argument("--models", help="folder of the models (default: the hand-off folder)")
+    p.add_argument("--corners", nargs="+", choices=sorted(MODEL_LIBS), default=["slow", "fast", "typ"])
+    p.set_defaults(run=check_models)
 
     args = parser.parse_args()
     try:

@@ -16,7 +16,8 @@ spef=${5:+$(realpath "$5")}
 limit=${CASE_TIMEOUT:-3600}
 
 [ -n "${RULES_LIBS:-}" ] || { echo "FAIL checks-fail: RULES_LIBS names no Liberty files"; exit 1; }
-for input in "$odb" "$netlist" "$handoff/batara_lct.lef" "$handoff/batara_lct_slow.lib" "$floorplan/floorplan.json" "$floorplan/pin_order.csv" ${spef:+"$spef"}; do
+for input in "$odb" "$netlist" "$handoff/batara_lct.lef" "$handoff"/batara_lct_{slow,fast,typ}.{lib,spef} "$handoff/batara_lct.spef" \
+    "$handoff/batara_lct.func.sdc" "$floorplan/floorplan.json" "$floorplan/pin_order.csv" ${spef:+"$spef"}; do
   [ -f "$input" ] || { echo "FAIL checks-fail: no $input"; exit 1; }
 done
 rm -rf "$work"
@@ -84,11 +85,42 @@ derived pin_order_swapped "$floorplan/pin_order.csv" "$work/pin_order.csv" &&
   run_case pin_order_swapped "pin_order\.csv differs from the floorplan" \
     $targets pins --odb "$odb" --floorplan "$floorplan/floorplan.json" --pin-order "$work/pin_order.csv"
 
+# Hand-off pin order
+if $targets pin-order --odb "$odb" --floorplan "$floorplan/floorplan.json" --write "$work/pins.csv" >"$work/pins.log" 2>&1; then
+  sed -f "$cases/targets_pin_order_swapped.sed" "$work/pins.csv" >"$work/handoff_pins_swapped.csv"
+  derived handoff_pins_swapped "$work/pins.csv" "$work/handoff_pins_swapped.csv" &&
+    run_case handoff_pins_swapped "handoff_pins_swapped\.csv differs from the database at 'south,1,tx_ready" \
+      $targets pin-order --odb "$odb" --floorplan "$floorplan/floorplan.json" --pin-order "$work/handoff_pins_swapped.csv"
+else
+  missed+=("handoff_pins: the pin order of the database did not pass, see $work/pins.log")
+fi
+for name in reversed no_layout; do
+  sed -f "$cases/targets_pin_order_doc_$name.sed" doc/interface.rst >"$work/interface_$name.rst"
+  derived pin_order_doc_$name doc/interface.rst "$work/interface_$name.rst" || continue
+  reason="south edge out of the lane block's order at index 2: tx_data\[0\], .* expects tx_data\[36\]"
+  [ $name = no_layout ] && reason="does not give the word, beat and byte layout"
+  run_case pin_order_doc_$name "$reason" \
+    $targets pin-order --odb "$odb" --floorplan "$floorplan/floorplan.json" --doc "$work/interface_$name.rst"
+done
+
 # Abstract
-run_case abstract_closed "lies within .* of the reserved track" \
+run_case abstract_closed "Metal5 shapes close a reserved track: .* lies within .* of the reserved track" \
   $targets abstract --lef "$cases/targets_abstract_closed.lef" --odb "$odb"
-run_case abstract_open "Metal5 tracks other than the reserved ones are left open" \
+run_case abstract_open "Metal5 openings are not reserved tracks, .* which is not reserved" \
   $targets abstract --lef "$cases/targets_abstract_open.lef" --odb "$odb"
+while read -r name reason; do
+  sed -f "$cases/targets_abstract_$name.sed" "$handoff/batara_lct.lef" >"$work/abstract_$name.lef"
+  derived abstract_$name "$handoff/batara_lct.lef" "$work/abstract_$name.lef" &&
+    run_case abstract_$name "$reason" $targets abstract --lef "$work/abstract_$name.lef" --odb "$odb"
+done <<'END'
+pin_layer signal pins are not on their own layer and place, such as clk on Metal3
+supply_layer VDD has shapes on Metal5, not on TopMetal1 alone
+topmetal2 shapes on TopMetal2, which belongs to the chip
+metal2_gap Metal2: 1 openings away from every pin
+pins_covered Metal4: 263 pins lie under an obstruction
+track_covered 1 Metal5 shapes close a reserved track: 1000\.000 600\.000
+metal5_gap Metal5 openings are not reserved tracks, the first 1000\.000 .* which is not reserved
+END
 
 # Hand-off views
 mkdir -p "$work/views"
@@ -97,6 +129,21 @@ sed -f "$cases/targets_views_pin_renamed.sed" "$handoff/batara_lct_slow.lib" >"$
 derived views_pin_renamed "$handoff/batara_lct_slow.lib" "$work/views/batara_lct_slow.lib" &&
   run_case views_pin_renamed "batara_lct_slow\.lib lacks 1 ports, such as tx_valid" \
     $targets views --dir "$work/views" --floorplan "$floorplan/floorplan.json"
+
+# Timing models
+mkdir -p "$work/models" "$work/models_spef"
+sed -f "$cases/targets_models_fast_from_slow.sed" "$handoff/batara_lct_slow.lib" >"$work/models/batara_lct_fast.lib"
+derived models_fast_from_slow "$handoff/batara_lct_slow.lib" "$work/models/batara_lct_fast.lib" &&
+  run_case models_fast_from_slow "^  fast: .* ns in the model, .* ns in the block$" \
+    $targets models --odb "$odb" --dir "$handoff" --models "$work/models" --corners fast
+sed -f "$cases/targets_models_cut_short.sed" "$handoff/batara_lct_slow.lib" >"$work/models/batara_lct_slow.lib"
+derived models_cut_short "$handoff/batara_lct_slow.lib" "$work/models/batara_lct_slow.lib" &&
+  run_case models_cut_short "batara_lct_slow\.lib is cut short" \
+    $targets models --odb "$odb" --dir "$handoff" --models "$work/models" --corners slow
+ln -s "$handoff/batara_lct.spef" "$handoff/batara_lct.func.sdc" "$work/models_spef/"
+ln -s "$handoff/batara_lct_typ.spef" "$work/models_spef/batara_lct_slow.spef"
+run_case models_spef_unscaled "batara_lct_slow\.spef has '\*C_UNIT 1 PF', sign-off's slow corner reads '\*C_UNIT 1\.12 PF'" \
+  $targets models --odb "$odb" --dir "$work/models_spef" --models "$handoff" --corners slow
 
 # Rules report
 if CASE_ODB=$odb CASE_OUT=$work/rules_track_open.odb timeout "$limit" \

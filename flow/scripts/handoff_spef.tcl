@@ -1,6 +1,7 @@
 # Parasitics of batara_lct
 # The platform has a single extraction rules file with one process model
-# (DensityModel 0), so one nominal SPEF is written and serves every corner.
+# (DensityModel 0), so one nominal SPEF is written. handoff_lib.tcl scales
+# its capacitance for each corner as sign-off does.
 
 read_db $::env(HANDOFF_ODB)
 foreach lib $::env(HANDOFF_LIBS) {
