@@ -39,7 +39,8 @@
     "data": ["tests/cases"],
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=registers", "+test=single_vc", "+test=alternate", "+test=stall",
-                 "+test=long_loop", "+test=losses", "+test=log", "+test=inject", "+test=qos", "+test=resets"]
+                 "+test=long_loop", "+test=losses", "+test=log", "+test=inject", "+test=qos", "+test=resets",
+                 "+test=meet"]
   },
   "spec": "doc/plan.rst",
   "model": "model/batara_model.py",

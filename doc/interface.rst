@@ -669,24 +669,49 @@ pipeline holds no frame word. ``STATUS`` bit 1 shows this.
 Where requests meet
 ...................
 
+Both clocks come from one source, so the core carries out a register access
+in one cycle, a fixed number of cycles after its handshake on the register
+port. A register read returns the value of that cycle (a ``TIME_NOW`` read
+shows which one), and a register write takes effect in the next cycle. The
+cases below are given in those cycles.
+
 * AXI and hardware on one memory: the hardware access of a cycle goes first
   and the AXI access waits for a free cycle. A descriptor that the generator
-  fetches in the cycle of an AXI write to it is the old one. The descriptor
-  memory and the injection table have a free cycle at least every other cycle,
-  the statistics give the AXI port one cycle of their sweep, and the log has
-  one whenever no entry is being written.
+  fetches in the cycle of an AXI write to it is the old one, and a run of
+  frames always follows one whole descriptor, old or new. The descriptor
+  memory and the injection table have a free cycle at least every other
+  cycle, the statistics give the AXI port one cycle of their sweep, and the
+  log has one whenever no entry is being written.
 * Record reads over AXI while transmission is not stopped are answered with
   SLVERR.
 * The record, log and statistics windows are read-only. A write to either
   half of their entries is answered with SLVERR.
 * A transmit record write and a receive record read of one entry in one cycle:
-  the read returns the new record (the write queue forwards it).
+  the read returns the new record (the write queue forwards it). A read one
+  cycle earlier returns the old record. The write reaches the record store in
+  cycle 4 after the frame's grant, and the read is issued two cycles after
+  its SOF is on ``rx_data``.
 * Two events on one counter in one cycle, or in back-to-back cycles: both are
   counted.
 * The log when full: it freezes, keeps its first 256 entries, and counts every
   later mismatching word in ``LOG_DROPPED``.
+* A log entry in the cycle of ``CTRL.log_clear``: the entry is lost, and its
+  flagged second word is not counted. The log then holds exactly the entries
+  from the next cycle on, from entry 0.
+* An event in the cycle in which ``CTRL.stats_clear`` is carried out: it may be
+  dropped or counted, like every event before the write's response. A counter
+  afterwards holds exactly the events after one cycle, and never part of the
+  events of a cycle.
 * An AXI write to ``VC_ENABLE`` or ``CTRL`` while traffic runs takes effect in
-  the next cycle. A VC whose enable falls stops after its current frame.
+  the next cycle. A grant in the write's own cycle goes ahead and one in the
+  next cycle does not. A VC whose enable falls stops after its current frame.
+* A read of ``LOG_COUNT`` or ``LOG_DROPPED`` in a cycle in which an entry
+  arrives returns the count of one fixed cycle before the read, so every read
+  sees each entry or none of it. ``STATUS``, ``VC_LATENCY``, ``VC_SEQ`` and
+  ``TIME_NOW`` are read the same way.
+* An AXI write to the injection entry that the injector holds as current: the
+  injector keeps the entry as it read it, and the new value acts from the
+  next start at that entry.
 
 Resets
 ------

@@ -48,7 +48,7 @@ with the bench's own references.
 Bench runs
 ----------
 
-``design.json`` names eleven runs, all of them on the 6-VC RTL. The table
+``design.json`` names twelve runs, all of them on the 6-VC RTL. The table
 gives what each run drives and which row of ``design_review.rst`` it covers.
 
 .. list-table::
@@ -120,6 +120,10 @@ gives what each run drives and which row of ``design_review.rst`` it covers.
        first access after each reset, and a core reset with ``test_mode``
        high.
      - R6
+   * - ``test=meet``
+     - Every case of "Where requests meet" on the interface page, each made to
+       meet in the cycle that it names (see below).
+     -
 
 The VC restarts in ``test=single_vc`` came from a fault in which a restart,
 a descriptor request and its grant met in one cycle, so the generator took
@@ -140,10 +144,84 @@ cycles further on than a functional reset does, because the two
 synchronizer stages are bypassed. A functional reset afterwards must bring
 the offset back.
 
+Requests that meet
+------------------
+
+The bench may not look inside the design, so ``test=meet`` places each
+meeting from the ports. It first reads ``TIME_NOW`` at several phases to find
+the fixed number of cycles between a register port handshake and the cycle in
+which the core carries the access out (2 cycles after the bench's handshake
+edge). The transmit side is timed by the time stamps on ``tx_data`` and the
+receive side by the beats taken on ``rx_data``, with the pipeline cycles of the
+plan. Every test checks that its meeting took place in the cycle that the case
+names, so none can pass without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - case
+     - how the meeting is made and checked
+     - result (``test=meet``)
+   * - AXI write of a descriptor in the cycle of its fetch
+     - Descriptor 2 of VC 1 is rewritten at 22 points around its fetch,
+       one-cycle steps (a stalled ``tx_ready`` cycle gives the odd ones). Each
+       run of frames must follow the old or the new descriptor whole, the old
+       one from some cycle on, and the last new and first old write must be
+       one cycle apart.
+     - pass, new up to 2 cycles before the grant of frame 11, old from 1
+       cycle before
+   * - record read over AXI during traffic, writes to read-only windows
+     - covered in ``test=registers``
+     - pass
+   * - transmit record write and receive record read of one entry
+     - Frame s + 52 of VC 0 is replaced on the link by a copy of frame s, whose
+       record read meets the record write of frame s + 64. The loop delay is
+       set per trial so that the read falls 2 cycles before to 2 cycles after
+       the write. A new record shows as a stale record.
+     - pass, old at -2 and -1, new at 0, +1 and +2
+   * - two events on one counter in one cycle and in back-to-back cycles
+     - Ten beats on ten consecutive cycles carry ACK, FCT, stray and idle
+       words: two events of one counter in one beat, and again 1, 2 and 3
+       cycles later.
+     - pass, exact counts
+   * - the log when full
+     - covered in ``test=log``
+     - pass
+   * - a log entry in the cycle of ``log_clear``
+     - The clear is written while a frame with a dropped word gives an entry
+       every cycle. The entries kept must be exactly the later beats, from
+       entry 0, and ``LOG_DROPPED`` must hold only their flagged words.
+     - pass, 41 beats gone, first kept entry compared in the clear's cycle
+   * - an event in the cycle that ``stats_clear`` is carried out
+     - The clear is written during a 258-word frame, two counted words a
+       cycle. The count afterwards must be the words after one cut, not later
+       than the response.
+     - pass, cut 2 cycles before the clear's cycle
+   * - write to ``VC_ENABLE`` or ``CTRL`` mid-frame
+     - VC 2 sends back-to-back frames, a grant every two cycles, and is turned
+       off by each register four times, two of them after one stalled cycle.
+       No grant may follow the write's cycle, and the trials must include a
+       grant in that cycle and one due in the next.
+     - pass, last grant in the write's cycle or one before
+   * - read of ``LOG_COUNT`` and ``LOG_DROPPED`` as they change
+     - Twelve reads while the log takes an entry every cycle. Each must show
+       the bench's count of one fixed cycle before it (8 cycles, from the
+       beat at the pins).
+     - pass, 5 and 4 reads in a cycle of change
+   * - write to the injection entry in use
+     - Entry 0 is rewritten while it counts frames of VC 3. The old entry must
+       act, and the new one after the next start.
+     - pass
+
+The reads of ``STATUS``, ``VC_LATENCY`` and ``VC_SEQ`` in a cycle of change
+are not run, and neither is an injection table write in the cycle of the
+injector's own read of that entry.
+
 Coverage and mutants
 --------------------
 
-The figures below come from::
+The figures below were taken before ``test=meet`` was added, from::
 
     signoff run signoff/batara_lct.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff_cov
 

@@ -128,6 +128,14 @@ SPECIAL_STOP_HELD = 17
 SPECIAL_STATS_CLEAR_LIVE = 18
 SPECIAL_STATS_BOUNDS = 19
 SPECIAL_TEST_MODE_RESET = 20
+SPECIAL_MEET_CALIBRATE = 21
+SPECIAL_MEET_COUNTERS = 22
+SPECIAL_MEET_ENABLE = 23
+SPECIAL_MEET_RECORD = 24
+SPECIAL_MEET_DESCRIPTOR = 25
+SPECIAL_MEET_INJECT = 26
+SPECIAL_MEET_LOG = 27
+SPECIAL_MEET_STATS = 28
 
 # Parameter words
 P_LOOP_DELAY = 0
@@ -1051,9 +1059,56 @@ def test_resets():
     return test
 
 
+def test_meet():
+    """Requests that meet on one address or resource, each in the cycle that the interface page names."""
+    test = Test("meet")
+    test.params[P_LOOP_DELAY] = 20
+    test.params[P_WATCHDOG] = 60000
+    # VC 0: a transmit record write against the record read of a retried frame
+    test.vc(0, [run_of(0x0000A000, 1, 100, m.COUNTING), m.END_OF_LIST])
+    # VC 1: descriptor 2 is rewritten around its fetch
+    test.vc(1, [run_of(0x11000000, 1, 12, m.COUNTING), run_of(0x11100000, 1, 6, m.COUNTING),
+                run_of(0x11200000, 1, 6, m.COUNTING), m.END_OF_LIST])
+    # VC 2: enable and transmission switched off mid-frame
+    test.vc(2, [run_of(0x22000000, 1, 16, m.COUNTING), run_of(0x2200BEEF, 1, 16, m.PRBS, wrap=True)], 600)
+    # VC 3: the injection entry in use is rewritten
+    test.vc(3, [run_of(0x33000000, 2, 40, m.COUNTING), m.END_OF_LIST])
+    # VC 4: a statistics clear during a long frame
+    test.vc(4, [run_of(0x44444444, 255, 1), m.END_OF_LIST])
+    # VC 5: a log clear and register reads while the log takes an entry every cycle
+    test.vc(5, [run_of(0x55555555, 255, 1), m.END_OF_LIST])
+    for frame in range(2):
+        test.loop.append((LOOP_DROP_WORD, 5, frame, 5, 0))
+        test.loop.append((LOOP_ALIGN, 5, frame, 0, 0))
+    test.setup()
+    test.op(OP_SPECIAL, SPECIAL_MEET_CALIBRATE)
+    test.op(OP_SPECIAL, SPECIAL_MEET_COUNTERS)
+    test.op(OP_SPECIAL, SPECIAL_MEET_ENABLE)
+    test.op(OP_SPECIAL, SPECIAL_MEET_RECORD)
+    test.op(OP_SPECIAL, SPECIAL_MEET_DESCRIPTOR)
+    test.op(OP_SPECIAL, SPECIAL_MEET_INJECT, 0)
+    test.op(OP_QUIET, 0, 100)
+    test.op(OP_CLOSE_LOSSES, 0, 100)
+    test.op(OP_SPECIAL, SPECIAL_MEET_INJECT, 1)
+    test.op(OP_QUIET, 0, 100)
+    test.op(OP_CLOSE_LOSSES, 0, 100)
+    test.op(OP_LOG_CLEAR)
+    test.op(OP_SPECIAL, SPECIAL_MEET_LOG)
+    test.op(OP_SPECIAL, SPECIAL_MEET_STATS)
+    # everything settled: the bench's references and the design agree again
+    test.op(OP_QUIET, 0, 100)
+    test.op(OP_CLOSE_LOSSES, 0, 100)
+    test.op(OP_LOG_CLEAR)
+    test.op(OP_STATS_CLEAR)
+    test.op(OP_CHECK_STATS)
+    test.op(OP_CHECK_REGS)
+    test.finish()
+    return test
+
+
 def all_tests():
     return [test_workload(), test_stall(), test_single_vc(), test_alternate(), test_long_loop(),
-            test_losses(), test_log(), test_inject(), test_qos(), test_registers(), test_resets()]
+            test_losses(), test_log(), test_inject(), test_qos(), test_registers(), test_resets(), test_meet()]
 
 
 def main():

@@ -41,6 +41,7 @@ module axil_master
   bit read_open;
   int accesses;
   longint read_taken_edge;
+  longint write_taken_edge;
   longint axi_edges;
   longint core_release_edges;
 
@@ -61,6 +62,7 @@ module axil_master
     read_open = 0;
     accesses = 0;
     read_taken_edge = 0;
+    write_taken_edge = 0;
     axi_edges = 0;
     core_release_edges = 0;
   end
@@ -107,6 +109,7 @@ module axil_master
       end
       if (aw_take) s_axi_awvalid = 1'b0;
       if (w_take) s_axi_wvalid = 1'b0;
+      if (aw_take || w_take) write_taken_edge = edge_count;
       if (delay > 0) begin
         delay--;
         if (delay == 0) s_axi_wvalid = 1'b1;

@@ -171,6 +171,7 @@ module batara_lct_tb;
   `include "bench_access.svh"
   `include "bench_ops.svh"
   `include "bench_script.svh"
+  `include "bench_meet.svh"
   `include "bench_specials.svh"
 
   task automatic load_case();

@@ -74,6 +74,14 @@ package batara_tb_pkg;
   localparam int SPECIAL_STATS_CLEAR_LIVE = 18;
   localparam int SPECIAL_STATS_BOUNDS = 19;
   localparam int SPECIAL_TEST_MODE_RESET = 20;
+  localparam int SPECIAL_MEET_CALIBRATE = 21;
+  localparam int SPECIAL_MEET_COUNTERS = 22;
+  localparam int SPECIAL_MEET_ENABLE = 23;
+  localparam int SPECIAL_MEET_RECORD = 24;
+  localparam int SPECIAL_MEET_DESCRIPTOR = 25;
+  localparam int SPECIAL_MEET_INJECT = 26;
+  localparam int SPECIAL_MEET_LOG = 27;
+  localparam int SPECIAL_MEET_STATS = 28;
 
   // Parameter words
   localparam int P_LOOP_DELAY = 0;

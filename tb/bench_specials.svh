@@ -507,6 +507,14 @@ task automatic special(input int id, input logic [31:0] data);
     SPECIAL_BACKPRESSURE: backpressure();
     SPECIAL_STATS_AGE: stats_age();
     SPECIAL_TEST_MODE_RESET: test_mode_reset();
+    SPECIAL_MEET_CALIBRATE: meet_calibrate();
+    SPECIAL_MEET_COUNTERS: meet_counters();
+    SPECIAL_MEET_ENABLE: meet_enable();
+    SPECIAL_MEET_RECORD: meet_record();
+    SPECIAL_MEET_DESCRIPTOR: meet_descriptor();
+    SPECIAL_MEET_INJECT: meet_inject(data[0]);
+    SPECIAL_MEET_LOG: meet_log();
+    SPECIAL_MEET_STATS: meet_stats();
     SPECIAL_STALL_PATTERN: begin
       u_tx.stall_period = int'(data[15:0]);
       u_tx.stall_burst = int'(data[31:16]);

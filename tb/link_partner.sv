@@ -37,6 +37,11 @@ module link_partner
   logic [7:0] hold_vc;
   logic [7:0] drop_vc;
 
+  // One frame replaced by other words, set at run time
+  int replace_vc;
+  int replace_index;
+  logic [35:0] replacement [$];
+
   out_word_t queue [$];
   later_word_t later [$];
   logic [35:0] held_words [0:7][$];
@@ -52,6 +57,7 @@ module link_partner
   bit beat_valid;
 
   function automatic bit has_actions(input int vc, input int index);
+    if (vc == replace_vc && index == replace_index) return 1;
     for (int i = 0; i < action_count; i++) begin
       if (int'(actions[i][50:48]) == vc && int'(actions[i][47:32]) == index) return 1;
     end
@@ -83,6 +89,8 @@ module link_partner
     gap = 0;
     hold_vc = '0;
     drop_vc = '0;
+    replace_vc = -1;
+    replace_index = -1;
     beat = '0;
     rx_valid = 1'b0;
     rx_data = '0;
@@ -158,6 +166,11 @@ module link_partner
         end
         default: ;
       endcase
+    end
+    if (frame_vc == replace_vc && frame_index == replace_index) begin
+      send_frame(replacement, NO_ALIGN);
+      replace_vc = -1;
+      keep = 0;
     end
     if (held_for >= 0) defer(frame_vc, frame_index + held_for, frame, align);
     else if (keep) send_frame(frame, align);

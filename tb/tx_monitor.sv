@@ -71,6 +71,16 @@ module tx_monitor
   int  inject_passed;
   bit  inject_past_end;
 
+  // A run of frames from a descriptor that was rewritten around its fetch.
+  // Its first payload word decides which version the generator took, and
+  // the frame table then follows that version for the whole run.
+  int  alternate_vc;
+  int  alternate_first;
+  int  alternate_count;
+  logic [127:0] alternate [0:31];
+  int  alternate_taken;
+  int  alternate_decided;
+
   // Frame being received
   bit  in_frame;
   int  frame_vc;
@@ -151,6 +161,9 @@ module tx_monitor
     stall_at_eof = 0;
     eof_stall_left = 0;
     eof_stalls = 0;
+    alternate_vc = -1;
+    alternate_taken = 0;
+    alternate_decided = 0;
     measure_on = 0;
     alternation_on = 0;
     priority_on = 0;
@@ -327,6 +340,8 @@ module tx_monitor
       stamp_seen(seen[31:0] ^ corruption[31:0]);
       frame_crc = crc16_word(frame_crc, seen[31:0] ^ corruption[31:0]);
     end else if (frame_position < frame_length + 2) begin
+      if (frame_position == 2 && frame_vc == alternate_vc && list_position[frame_vc] == alternate_first)
+        alternate_choose(seen ^ corruption);
       {frame_pattern.value, payload} = pattern_step(frame_pattern);
       expected = data_word(payload) ^ corruption;
       frame_crc = crc16_word(frame_crc, payload);
@@ -341,6 +356,21 @@ module tx_monitor
         fail($sformatf("VC %0d frame %0d: end word %09h, expected %09h", frame_vc, frame_index, seen, expected));
     end
     frame_position++;
+  endtask
+
+  task automatic alternate_choose(input logic [35:0] seen);
+    logic [63:0] step;
+    pattern_t other;
+    alternate_decided++;
+    step = pattern_step(frame_pattern);
+    if (seen == data_word(step[31:0])) return;
+    other = pattern_start(alternate[0][48], alternate[0][31:0]);
+    step = pattern_step(other);
+    if (seen != data_word(step[31:0])) return;
+    for (int i = 0; i < alternate_count; i++) frames[frame_vc * FRAMES_PER_VC + alternate_first + i] = alternate[i];
+    frame_pattern = other;
+    frame_last_payload = alternate[0][95:64];
+    alternate_taken++;
   endtask
 
   // Control words carry an accepted sequence number or the flow-control interval
