@@ -85,14 +85,16 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Timing ECO on the routed database: flow variants eco1, eco2 and eco
-# The last slew, load, setup and hold misses are repaired with extracted
-# parasitics, and only the changed nets are routed again. Each round reads
-# the one before it and extracts it again, because a round times its own
-# new nets on estimates. Run 11 needed three: -1.74, -0.27 and -0.19 ns
-# before each. Fill and GDS follow as in the base variant.
+# Timing ECO on the routed database: flow variants eco1, eco2, eco3 and eco
+# The last slew, load, setup, hold and recovery misses are repaired with
+# extracted parasitics, and only the changed nets are routed again. Each
+# round reads the one before it and extracts it again, because a round times
+# its own new nets on estimates. Run 14 needed four: -1.74, -0.27, +0.04 and
+# -0.22 ns (recovery) before each. Fill and GDS follow as in the base
+# variant.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco1
 ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco2
+ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco3
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco
 ECO_SETUP_MARGIN ?= 0.05
 DIGEST_FILES_eco = $(STAMPS)/route.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
@@ -108,10 +110,11 @@ define ECO_ROUND
 endef
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.digest
-	rm -rf $(ECO1_RESULTS) $(ECO2_RESULTS) $(ECO_RESULTS)
+	rm -rf $(ECO1_RESULTS) $(ECO2_RESULTS) $(ECO3_RESULTS) $(ECO_RESULTS)
 	$(call ECO_ROUND,eco1,$(RESULTS))
 	$(call ECO_ROUND,eco2,$(ECO1_RESULTS))
-	$(call ECO_ROUND,eco,$(ECO2_RESULTS))
+	$(call ECO_ROUND,eco3,$(ECO2_RESULTS))
+	$(call ECO_ROUND,eco,$(ECO3_RESULTS))
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 
@@ -172,8 +175,8 @@ check-xprop_netlist: $(HANDOFF_DIR)/batara_lct.v | $(CHECKS_DIR)
 check-utilization: $(HANDOFF_ODB) | $(CHECKS_DIR)
 	python3 scripts/targets.py utilization --odb $< --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json $(call check_log,utilization)
 
-check-clocks: $(HANDOFF_ODB) $(handoff_spef) | $(CHECKS_DIR)
-	python3 scripts/targets.py clocks --odb $< --spef $(handoff_spef) $(call check_log,clocks)
+check-clocks: $(HANDOFF_ODB) handoff-lib | $(CHECKS_DIR)
+	python3 scripts/targets.py clocks --odb $< --spef $(HANDOFF_DIR)/batara_lct_%s.spef $(call check_log,clocks)
 
 check-bench: | $(CHECKS_DIR)
 	python3 scripts/targets.py bench --report $(SIGNOFF_REPORT) $(call check_log,bench)
