@@ -23,13 +23,19 @@ Views
      - ``cp``
      - sign-off (DRC, LVS)
    * - ``batara_lct.lef``
-     - abstract with every reserved Metal5 track left open
+     - abstract with every reserved Metal5 track and a window at each
+       signal pin left open
      - ``handoff_lef.tcl``
      - ``targets.py abstract`` before the file is kept
    * - ``batara_lct_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - timing models, one for each corner
+     - late timing models, one for each corner, for setup
      - ``handoff_lib.tcl``
-     - ``targets.py views``
+     - ``targets.py views`` and ``models``
+   * - ``batara_lct_slow_early.lib``, ``_fast_early.lib``, ``_typ_early.lib``
+     - early timing models, the same with the earliest clock-to-output, for
+       hold
+     - ``handoff_lib.tcl``, in the session of the late model
+     - ``targets.py models``
    * - ``batara_lct.v``
      - netlist without physical cells (fill, decap, taps)
      - ``handoff_netlist.tcl``
@@ -53,22 +59,40 @@ Views
      - ``handoff_sdc.tcl``
      - every name matches exactly one object, and ``targets.py views``
    * - ``batara_lct.pins.csv``
-     - pin order, a copy of the floorplan's ``pin_order.csv``
-     - ``floorplan.py``
-     - ``targets.py pins`` before the copy
+     - pin order, one line a signal pin, written from the database
+     - ``targets.py pin-order``
+     - ``targets.py pin-order``, against the floorplan and the lane
+       block's order, before the file is kept
    * - ``build/checks/rules.rpt``
      - violations of each manufacturability rule
      - ``rules_check.tcl``
      - fails unless all three rules are judged and read zero
 
-The abstract is the flow's ``write_abstract_lef -bloat_occupied_layers``,
-which covers each used layer with one obstruction. On Metal5 that single
-obstruction would also close the chip's tracks, so the script replaces it by
-full-width bands between the reserved tracks. Each band stops half a chip
-wire and the Metal5 spacing short of a reserved track (0.34 um on either
-side of a 1.26 + 1.68 n um track), so a chip wire fits on the track and on
-no other. Note that the TopMetal1 obstruction also covers the supply pins,
-which the chip reaches from TopMetal2 through its own vias.
+The abstract starts from the flow's ``write_abstract_lef
+-bloat_occupied_layers``, which covers each used layer with one obstruction,
+the block's own pins included. A router that honours the obstruction then
+finds no access point on a pin under it (``DRT-0073``), and on Metal5 the
+obstruction would also close the chip's tracks. ``handoff_lef.tcl``
+therefore edits the written LEF in two steps:
+
+* The Metal5 obstruction is replaced by full-width bands between the reserved
+  tracks. Each band stops half a chip wire and the Metal5 spacing short of a
+  reserved track (0.34 um on either side of a 1.26 + 1.68 n um track), so a
+  chip wire fits on the track and on no other.
+* Every signal pin in the database gets a window in the obstruction of its
+  own layer, the pin grown by one routing pitch of that layer and clipped at
+  the die edge. The obstruction is rebuilt as rectangles with odb's polygon
+  sets (``subtractSet``, ``getRectangles``).
+
+A Metal4 pin (0.2 x 0.8 um at the north or south edge) thus sits in a
+1.16 x 1.28 um opening, 0.48 um clear of the obstruction on three sides,
+and a Metal3 pin on the west or east edge in a 1.22 x 1.04 um one, 0.42 um
+clear. That is more than the 0.24 um spacing that a wide obstruction needs
+from a wire running along it for up to 10 um, so a chip wire of minimum
+width can enter each pin straight from outside the block. Metal1 and Metal2
+carry no pins and stay closed. Note that the TopMetal1 obstruction still
+covers the supply pins, which the chip reaches from TopMetal2 through its
+own vias.
 
 The constraints source sign-off's port-budget procedures
 (``at_mean_arrival``), which the chip does not have. ``handoff_sdc.tcl``
@@ -82,8 +106,9 @@ Timing models
 -------------
 
 Each model is written in an OpenROAD session of its own with only its
-corner's Liberty loaded. With several corners in one session the fast model
-takes the slow corner's clock-to-output and hides hold misses at the chip.
+corner's Liberty loaded and the corner's copy of the SPEF. With several
+corners in one session the fast model takes the slow corner's
+clock-to-output and hides hold misses at the chip.
 
 .. list-table::
    :header-rows: 1
@@ -114,15 +139,36 @@ the clock-to-output of ``tx_valid`` (5.25 ns at the slow corner) matched a
 full timing run without derates to 20 ps. The chip must therefore apply its
 own on-chip variation to the instance.
 
+``write_timing_model`` keeps only the latest arrival of each clock-to-output
+arc (it has no option for the earliest). On the 66 switching ``tx_data``
+bits the earliest arrival is up to 2.35 ns sooner at the slow corner, so a
+chip reading only that model would see hold at the lane block better than
+it is. Each session therefore writes a second, early model of its corner
+(``batara_lct_CORNER_early.lib``, library ``batara_lct_CORNER_early``, cell
+``batara_lct``). It is a copy of the late model in which every
+clock-to-output table is moved by the earliest arrival less the latest.
+Both arrivals are found again in the same session, one launching clock at a
+time and without derates or output loads, as ``write_timing_model`` sees the
+block. The setup, hold and clock-tree arcs are the same in both files, so
+OpenSTA maps the two cells onto each other and uses the early one for
+every min delay. The chip reads the pair as the min and max library of the
+corner (``read_liberty -corner slow -min`` and ``-max``, or
+``define_scene -liberty_min`` and ``-liberty_max``).
+
+For example, the slow models of run 10 give ``clk`` to ``tx_data[58]``
+(fall) at 1 fF as 4.514 ns in the late model and 2.162 ns in the early one.
+
 Parasitics
 ----------
 
 The platform has a single extraction rules file (``rcx_patterns.rules``,
 which links to ``IHP_rcx_patterns.rules``) with one process model, so
 ``handoff_spef.tcl`` writes one nominal SPEF. No corner of the wiring is
-claimed. Sign-off derives its own slow and fast wiring from the same rules,
-and the chip must do the same for its own analysis. The timing models and
-the hand-off SDC are made with this nominal SPEF at every corner.
+claimed. Sign-off takes the slow and fast wiring as the nominal one with
+its capacitance times 1.12 and 0.88. ``handoff_lib.tcl`` writes the same
+scaled copies (``batara_lct_CORNER.spef``, only the ``*C_UNIT`` line
+differs) and times each model with its corner's copy. The hand-off SDC is
+written with the nominal SPEF.
 
 On a database that is not routed, ``HANDOFF_PARASITICS=estimate`` writes
 ``batara_lct.estimated.spef`` from placement in its place. That setting is
@@ -166,19 +212,33 @@ command.
    * - ``pins``
      - pin edges, layers, places and order against ``floorplan.json``, and
        the pin order file against both
+   * - ``pin_order``
+     - the pin order file matches the order written again from the
+       database, the south edge is in the lane block's order derived from
+       ``interface.rst``, and every pin is at its floorplan place
    * - ``abstract``
-     - no Metal5 shape of the LEF lies on a reserved track, and no other
-       Metal5 track is left open
+     - signal pins on their own layers and places, each clear of every
+       obstruction by the layer's spacing, Metal1 to Metal4 closed except
+       within one pitch of a pin, no Metal5 shape on a reserved track, no
+       other Metal5 opening except at a pin, supply pins on TopMetal1 alone
+       and nothing on TopMetal2
    * - ``views``
      - the LEF, the netlist and the three models have the floorplan's ports
        and directions, each model is characterised at its corner, and each
        SDC stands alone with its mode's clock period
+   * - ``models``
+     - every arc of the late and early model of each corner within 1% or
+       5 ps of the block timed with the same constraints, libraries and
+       corner SPEF: setup, hold and clock insertion in both, the latest
+       clock-to-output in the late model and the earliest in the early one
 
 ``make checks-fail`` runs ``tests/own_checks_fail.sh``, which gives each check
-its bad inputs from ``tests/cases`` (a closed abstract, a stale bench report,
-a broken scan chain, an undriven ``tx_valid``, a removed track obstruction
-and so on). A case counts only when the check fails with the expected
-reason. The script lists each case and fails if any check passes.
+its bad inputs from ``tests/cases`` (a closed abstract, a pin under an
+obstruction, a stale bench report, a broken scan chain, an undriven
+``tx_valid``, a removed track obstruction, an early model that holds the
+latest clock-to-output and so on), 30 cases in all. A case counts only when
+the check fails with the expected reason. The script lists each case and
+fails if any check passes.
 
 What has been run
 -----------------
@@ -218,8 +278,30 @@ signal ports in the floorplan, the LEF, the netlist and all three models.
      - all 16 cases failed with the expected reason, on the clock-tree
        database of ``a6523f2``; not run again on the routed one
 
-The clock check reads the nominal SPEF at both corners, while sign-off
-scales capacitance by 1.12 at the slow corner and 0.88 at the fast, so its
-arrivals are somewhat early at slow and late at fast. The timing models
-have not been read into a chip-level timing run, and the power netlist has
-not been checked.
+The abstract and the timing models were then written again with their
+present scripts from run 10's routed base database (``6_final.odb`` of the
+variant ``base``), into a hand-off folder whose SPEF, netlists and SDC came
+from an earlier run of ``make handoff`` on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 10's ``6_final.odb``
+   * - abstract
+     - passes: 281 signal pins, 18 windows on Metal3 and 263 on Metal4
+       (21 and 266 obstruction rectangles), 870 of 870 reserved tracks open
+       (before: all 281 pins under the Metal3 and Metal4 obstructions)
+   * - models
+     - passes: 832 arcs in each of the six models, all within 1.73 ps
+       (before: 132 of 232 clock-to-output arcs up to 2.352 ns later than
+       the earliest arrival at the slow corner)
+   * - checks-fail
+     - all 30 cases failed with the expected reason
+
+In run 11 the clock check read the nominal SPEF at both corners, while
+sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast,
+so its arrivals were somewhat early at slow and late at fast. It now reads
+each corner's scaled copy. The only chip-level
+read of the timing models is the one-instance netlist of ``integration.rst``
+(section Timing models), and the power netlist has not been checked.

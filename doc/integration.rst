@@ -9,8 +9,9 @@ the views of one routed database into ``build/handoff`` (``handoff.rst`` lists
 them), and ``make checks`` holds those views to the targets below. Figures
 marked run 10 were measured on run 10's routed base database by ``make
 handoff`` and ``make checks``. Figures marked run 11 come from the ECO database of run
-11 and its whole sign-off. The block is not signed off yet (see the README),
-and no chip-level placement, routing or timing run has used these views.
+11 and its whole sign-off. The block is not signed off yet (see the README).
+No chip-level placement has used these views, and the only chip-level runs
+on them are the pin access, routing and timing runs named below.
 
 Placement
 ---------
@@ -326,10 +327,24 @@ Run 11's rules report found no shape of the block on a reserved track.
 Timing models
 -------------
 
-``batara_lct_slow.lib``, ``batara_lct_typ.lib`` and ``batara_lct_fast.lib``
-are functional-mode models, each written in a session of its own with only
-its corner's Liberty loaded and the SPEF copy that sign-off reads for that
-corner. Load each with the kit's cells of the same corner:
+Each corner has two functional-mode models, a late one
+(``batara_lct_slow.lib``, ``batara_lct_typ.lib``, ``batara_lct_fast.lib``)
+and an early one (``batara_lct_slow_early.lib`` and so on). Both are written
+in one session with only the corner's Liberty loaded and the SPEF copy that
+sign-off reads for that corner. They differ only in the clock-to-output
+arcs, which give the latest arrival in the late model and the earliest in
+the early one. Read the late model as the corner's max library and the early
+one as its min library, with the kit's cells of the same corner:
+
+.. code-block:: tcl
+
+    read_liberty -corner slow -max batara_lct_slow.lib
+    read_liberty -corner slow -min batara_lct_slow_early.lib
+
+With scenes, ``define_scene`` takes them as ``-liberty_max`` and
+``-liberty_min``. A chip that reads the late model alone times hold at the
+lane block with the latest arrival, which is up to 2.352 ns too late on
+``tx_data`` at the slow corner (run 10).
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +370,19 @@ SDC files are for reading the block on its own, and their port delays name
 registers inside the block, so a chip-level SDC must put the instance path in
 front of them.
 
-``make check-models`` times the block itself at each corner, with the same
-constraints, parasitics and libraries, and compares every arc. On run 10's
-database all 832 arcs of each model agreed within 1.72 ps. Two limits remain:
+On ``tx_data`` (66 switching bits) the earliest arrival is much sooner than
+the latest, because the output skid buffer's select fans out to every bit.
+The spread is 2.352 ns at the slow corner, 1.406 ns at typical and 0.856 ns
+at fast (run 10, ``clk`` to ``tx_data[58]``, fall).
 
-* A clock-to-output arc holds one delay, the latest arrival. On ``tx_data``
-  (66 switching bits) the earliest arrival is much sooner, because the output
-  skid buffer's select fans out to every bit. At the lane block's inputs the
-  model therefore reads hold as up to 2.352 ns better than it is at the slow
-  corner, 1.406 ns at typical and 0.856 ns at fast (run 10). The chip must
-  time hold on the transmit stream flat, from ``batara_lct.v`` and the corner
-  SPEF, and not from the model. The check fails for this and lists it.
+``make check-models`` times the block itself at each corner, with the same
+constraints, parasitics and libraries, and compares every arc of both models.
+On run 10's database all 832 arcs of each of the six models agreed within
+1.73 ps, the early models' clock-to-output with the earliest arrival. A
+netlist with one instance and a flip-flop capturing ``tx_data[58]``, read in
+OpenSTA with the slow pair as above, gave a min arrival of 2.194 ns and a
+max arrival of 4.546 ns at the flip-flop (run 10). One limit remains:
+
 * The constraints drive each data input through an ``sg13g2_buf_4``, and its
   delay (about 10 ps at ``rx_valid``, slow corner, run 10) is inside the setup
   and hold arcs. The chip's own driver adds it again, so setup reads that much
@@ -385,6 +402,12 @@ Abstract
   each pin, and on Metal5 over the whole block except the reserved tracks;
 * nothing on TopVia2 or TopMetal2.
 
+Each window is the pin grown by one routing pitch of its layer (0.48 um on
+Metal4, 0.42 um on Metal3) and clipped at the die edge, so a chip wire of
+minimum width enters the pin from outside the block with at least 0.42 um
+to the obstruction on either side. ``handoff_lef.tcl`` cuts the windows
+from the database's pins with odb's polygon sets.
+
 ``make check-abstract`` holds the LEF to the database and to these rules, and
 ``make handoff`` keeps no LEF that fails. A Metal5 opening that is not a
 reserved track or a pin's window, a reserved track covered anywhere along its
@@ -393,12 +416,14 @@ under an obstruction or within the layer's spacing of one, a supply pin off
 TopMetal1 and any shape on TopMetal2 each fail it. The TopMetal1 obstruction
 covers the supply pins too, which the chip reaches from TopMetal2.
 
-The abstract that ``handoff_lef.tcl`` writes today fails the check. Its
-Metal3 and Metal4 obstructions each cover the whole die, so all 281 signal
-pins (18 on Metal3, 263 on Metal4) lie under an obstruction (run 10). Every
-other rule holds on it, with 870 of 870 reserved tracks open. A copy in which
-the window of each pin (the pin grown by one pitch of its layer) was cut out
-of those two obstructions passed.
+On run 10's database the abstract has 18 pin windows on Metal3 and 263 on
+Metal4, with 870 of 870 reserved tracks open. OpenROAD's pin access
+(``pin_access``, Metal2 to Metal5) on a chip with one instance of it found
+1,124 planar access points and no pin without one. Detailed routing of every
+tenth pin (28 nets) straight out to a chip pin then gave no violation. Note
+that the earlier abstract without windows gave the same two results, because
+this router accepts a pin at the block edge under a macro obstruction. The
+windows are for routers and checks that honour the obstruction.
 
 What has been run
 -----------------
@@ -409,18 +434,19 @@ What has been run
    * - check
      - result on run 10's database
    * - ``models``
-     - fails: every arc within 1.72 ps at all three corners, but 132 of 232
-       clock-to-output arcs (``tx_data``) hide an earlier arrival
+     - passes: all 832 arcs of each late and early model within 1.73 ps at
+       all three corners
    * - ``pin_order``
      - passes, 281 pins, 148 on the south edge in the lane block's order
    * - ``abstract``
-     - fails: all 281 signal pins under the Metal3 and Metal4 obstructions
+     - passes: 281 signal pins in their windows, 870 of 870 reserved tracks
+       open
    * - ``views``
-     - passes on the abstract with the pin windows cut out
+     - passes, 281 signal ports in the floorplan, the LEF, the netlist and
+       the three late models
    * - ``checks-fail``
-     - passes, all 29 cases failed with their expected reason, run on a copy
-       of the hand-off folder holding the abstract with the pin windows cut
-       out
+     - passes, all 30 cases failed with their expected reason
 
-No chip-level run has read the models, the abstract or the SDC, and the MX
-placement has not been tried.
+No chip-level run has used the views beyond the pin access, the routing of
+28 pins and the one-flip-flop timing read above. The hand-off SDC has not
+been read at chip level, and the MX placement has not been tried.

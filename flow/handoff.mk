@@ -41,7 +41,7 @@ handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handof
 
 handoff-gds: $(HANDOFF_DIR)/batara_lct.gds
 handoff-lef: $(HANDOFF_DIR)/batara_lct.lef
-handoff-lib: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/batara_lct_$(c).lib)
+handoff-lib: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/batara_lct_$(c).lib $(HANDOFF_DIR)/batara_lct_$(c)_early.lib)
 handoff-netlist: $(HANDOFF_DIR)/batara_lct.v $(HANDOFF_DIR)/batara_lct.pg.v
 handoff-spef: $(handoff_spef)
 handoff-sdc: $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/batara_lct.$(m).sdc)
@@ -52,7 +52,7 @@ $(HANDOFF_DIR)/batara_lct.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract, checked for open reserved tracks before it is kept
+# Abstract, checked for open reserved tracks and pin windows before it is kept
 $(HANDOFF_DIR)/batara_lct.lef: $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
 	@mkdir -p $(@D)
 	HANDOFF_ODB=$< HANDOFF_LEF=$@.new $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl >$@.log 2>&1 || (tail -20 $@.log; false)
@@ -84,11 +84,16 @@ $(HANDOFF_DIR)/batara_lct.%.sdc: $(HANDOFF_ODB) flow/constraints/%.sdc flow/scri
 	  $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl >$@.log 2>&1 || (tail -20 $@.log; rm -f $@; false)
 
 # Timing models, one session a corner, from the functional constraints
-$(HANDOFF_DIR)/batara_lct_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/batara_lct.func.sdc flow/scripts/handoff_lib.tcl $(handoff_spef)
+# Each session writes the corner's late model and its early model, which
+# holds the earliest clock to output. Make takes the shorter stem, so an
+# early model is never read as a corner of its own.
+$(HANDOFF_DIR)/batara_lct_%.lib $(HANDOFF_DIR)/batara_lct_%_early.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/batara_lct.func.sdc \
+    flow/scripts/handoff_lib.tcl $(handoff_spef)
 	@mkdir -p $(@D)
-	HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_LIB=$@ HANDOFF_SDC=$(HANDOFF_DIR)/batara_lct.func.sdc \
-	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(handoff_spef) \
-	  $(HANDOFF_OPENROAD) flow/scripts/handoff_lib.tcl >$@.log 2>&1 || (tail -20 $@.log; rm -f $@; false)
+	HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_DIR)/batara_lct_$*.lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/batara_lct_$*_early.lib \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/batara_lct.func.sdc HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(handoff_spef) \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_lib.tcl >$(HANDOFF_DIR)/batara_lct_$*.lib.log 2>&1 || \
+	  (tail -20 $(HANDOFF_DIR)/batara_lct_$*.lib.log; rm -f $(HANDOFF_DIR)/batara_lct_$*.lib $(HANDOFF_DIR)/batara_lct_$*_early.lib; false)
 
 # Pin order, written from the database and kept once it matches the
 # floorplan and the lane block's order

@@ -365,6 +365,13 @@ def arrival(text, pin):
     return value
 
 
+# Each corner reads its own scaled copy of the extraction, as sign-off does
+def corner_spef(spef, corner):
+    if "%s" not in spef:
+        raise Fail("--spef %s names no corner; give it as a pattern with %%s" % spef)
+    return spef % corner
+
+
 def clock_sinks(args, corner):
     cell_lib, sram_suffix = CORNERS[corner]
     design = load_json(ROOT / "design.json", "design")
@@ -375,7 +382,7 @@ def clock_sinks(args, corner):
         "TARGETS_SDC": str(existing(args.sdc, "constraints")),
         "TARGETS_RC": str(existing(PLATFORM / "setRC.tcl", "wire RC settings")),
         "TARGETS_RULES": str(existing(PLATFORM / "rcx_patterns.rules", "extraction rules")),
-        "TARGETS_SPEF": str(existing(args.spef, "parasitics")) if args.spef else "",
+        "TARGETS_SPEF": str(existing(corner_spef(args.spef, corner), "parasitics")) if args.spef else "",
     }
     lines = openroad(CLOCK_TCL, env).splitlines()
     if not lines or lines[-1] != "end":
@@ -1301,7 +1308,7 @@ def lookup(index, values, x):
 
 
 def model_arcs(path):
-    """Arcs of a timing model: (check, pin, clock, edge, transition) to ns."""
+    """Library name and arcs of a timing model: (check, pin, clock, edge, transition) to ns."""
     library = liberty_library(path)
     if attribute(library, "time_unit", path) != ["1ns"]:
         raise Fail("%s has time_unit %s, not 1ns" % (path, attribute(library, "time_unit", path)))
@@ -1345,7 +1352,7 @@ def model_arcs(path):
                         arcs[check, name, clock, edge, transition] = values[0]
             else:
                 raise Fail("%s: pin %s has a %s arc, which this check does not compare" % (path, name, kind))
-    return arcs
+    return library["args"][0] if library["args"] else "", arcs
 
 
 def spef_scaled(nominal, corner_spef, corner):
@@ -1407,6 +1414,25 @@ def describe(key):
     return "%s of %s to %s %s (%s)" % (check, pin, clock, edge, transition)
 
 
+def compare_arcs(model, block, label):
+    """Arcs that differ beyond the tolerance or are missing, and the worst difference."""
+    missed = []
+    worst = (0.0, None)
+    for key in sorted(set(model) | set(block)):
+        if key not in model:
+            missed.append("%s: %s is %.4f ns in the block and missing from the model" % (label, describe(key), block[key]))
+            continue
+        if key not in block:
+            missed.append("%s: %s is %.4f ns in the model and not timed in the block" % (label, describe(key), model[key]))
+            continue
+        error = model[key] - block[key]
+        if abs(error) > max(MODEL_TOLERANCE_NS, MODEL_TOLERANCE * abs(block[key])):
+            missed.append("%s: %s is %.4f ns in the model, %.4f ns in the block" % (label, describe(key), model[key], block[key]))
+        if abs(error) > abs(worst[0]):
+            worst = (error, key)
+    return missed, worst
+
+
 def check_models(args):
     folder = Path(args.dir)
     models = Path(args.models) if args.models else folder
@@ -1414,50 +1440,32 @@ def check_models(args):
     print("tolerance %.0f ps or %.0f%%, outputs at %.3f pF plus the pin's own capacitance"
           % (1000 * MODEL_TOLERANCE_NS, 100 * MODEL_TOLERANCE, MODEL_LOAD_PF))
     for corner in args.corners:
-        model = model_arcs(models / ("batara_lct_%s.lib" % corner))
         spef_scaled(folder / "batara_lct.spef", folder / ("batara_lct_%s.spef" % corner), corner)
         block, earliest = block_arcs(args, corner)
-        missed = []
-        worst = (0.0, None)
-        for key in sorted(set(model) | set(block)):
-            if key not in model:
-                missed.append("%s: %s is %.4f ns in the block and missing from the model" % (corner, describe(key), block[key]))
-                continue
-            if key not in block:
-                missed.append("%s: %s is %.4f ns in the model and not timed in the block" % (corner, describe(key), model[key]))
-                continue
-            error = model[key] - block[key]
-            if abs(error) > max(MODEL_TOLERANCE_NS, MODEL_TOLERANCE * abs(block[key])):
-                missed.append("%s: %s is %.4f ns in the model, %.4f ns in the block" % (corner, describe(key), model[key], block[key]))
-            if abs(error) > abs(worst[0]):
-                worst = (error, key)
 
-        # A clock-to-output arc holds one delay, the latest, and the chip
-        # times its hold checks with it too.
-        early = []
-        for key in sorted(earliest):
-            if key in model and model[key] - earliest[key] > max(MODEL_TOLERANCE_NS, MODEL_TOLERANCE * earliest[key]):
-                early.append((model[key] - earliest[key], key))
-        early.sort(reverse=True)
+        # Each corner has a late model, for setup, and an early one, for
+        # hold. They differ only in the clock-to-output arcs, which in the
+        # early model give the earliest arrival.
+        early_block = dict(block)
+        early_block.update(earliest)
+        for name, timing in (("batara_lct_%s" % corner, block), ("batara_lct_%s_early" % corner, early_block)):
+            path = models / ("%s.lib" % name)
+            library, model = model_arcs(path)
+            if library != name:
+                problems.append("%s holds library %s, not %s" % (path, library, name))
+            missed, worst = compare_arcs(model, timing, name.replace("batara_lct_", "").replace("_", " "))
+            counts = {}
+            for key in model:
+                counts[key[0]] = counts.get(key[0], 0) + 1
+            print("%s: %d arcs (%s), %d differ or are missing, worst %+.2f ps at %s"
+                  % (name, len(model), ", ".join("%s %d" % item for item in sorted(counts.items())), len(missed),
+                     1000 * worst[0], describe(worst[1]) if worst[1] else "no arc"))
+            problems += missed[:5] + (["%s: %d arcs in all differ or are missing" % (name, len(missed))] if len(missed) > 5 else [])
 
-        counts = {}
-        for key in model:
-            counts[key[0]] = counts.get(key[0], 0) + 1
-        print("%s: %d arcs (%s), %d differ or are missing, worst %+.2f ps at %s"
-              % (corner, len(model), ", ".join("%s %d" % item for item in sorted(counts.items())), len(missed),
-                 1000 * worst[0], describe(worst[1]) if worst[1] else "no arc"))
-        print("%s: %d of %d clock-to-output arcs are later than the earliest arrival by more than the tolerance%s"
-              % (corner, len(early), len(earliest), ", by up to %.3f ns at %s" % (early[0][0], describe(early[0][1])) if early else ""))
-        if early:
-            groups = {}
-            for _, key in early:
-                groups.setdefault(key[1].split("[")[0], set()).add(key[1])
-            print("%s: earliest arrival sooner at %s" % (corner, ", ".join("%s (%d pins)" % (name, len(pins)) for name, pins in sorted(groups.items()))))
-        problems += missed[:5] + (["%s: %d arcs in all differ or are missing" % (corner, len(missed))] if len(missed) > 5 else [])
-        if early:
-            gap, key = early[0]
-            problems.append("%s: %d clock-to-output arcs give the latest arrival only; the earliest, at %s, is %.4f ns, "
-                            "%.3f ns sooner than the model's %.4f ns" % (corner, len(early), describe(key), earliest[key], gap, model[key]))
+        spread = sorted(((block[key] - earliest[key], key) for key in earliest if key in block), reverse=True)
+        if spread:
+            print("%s: earliest clock to output up to %.3f ns before the latest, at %s"
+                  % (corner, spread[0][0], describe(spread[0][1])))
     return problems
 
 
@@ -1473,7 +1481,8 @@ def main():
     p = checks.add_parser("clocks", help="clock tree targets at the slow and fast corners")
     p.add_argument("--odb", required=True, help="database from the clock tree on")
     p.add_argument("--sdc", default=str(ROOT / "flow" / "constraints" / "func.sdc"), help="functional constraints")
-    p.add_argument("--spef", help="parasitics (default: extracted when routed, else estimated from placement)")
+    p.add_argument("--spef", help="parasitics of each corner, with %%s for the corner name "
+                   "(default: extracted when routed, else estimated from placement)")
     p.add_argument("--doc", default=str(FLOORPLAN_DOC), help="document with the clock tree table")
     p.set_defaults(run=check_clocks)
 

@@ -16,7 +16,7 @@ spef=${5:+$(realpath "$5")}
 limit=${CASE_TIMEOUT:-3600}
 
 [ -n "${RULES_LIBS:-}" ] || { echo "FAIL checks-fail: RULES_LIBS names no Liberty files"; exit 1; }
-for input in "$odb" "$netlist" "$handoff/batara_lct.lef" "$handoff"/batara_lct_{slow,fast,typ}.{lib,spef} "$handoff/batara_lct.spef" \
+for input in "$odb" "$netlist" "$handoff/batara_lct.lef" "$handoff"/batara_lct_{slow,fast,typ}{.lib,_early.lib,.spef} "$handoff/batara_lct.spef" \
     "$handoff/batara_lct.func.sdc" "$floorplan/floorplan.json" "$floorplan/pin_order.csv" ${spef:+"$spef"}; do
   [ -f "$input" ] || { echo "FAIL checks-fail: no $input"; exit 1; }
 done
@@ -55,7 +55,7 @@ derived() {
 }
 
 targets="python3 scripts/targets.py"
-spef_option=${spef:+--spef $spef}
+spef_option=${spef:+--spef ${spef%.spef}_%s.spef}
 
 # Utilization
 run_case utilization_low "starting utilization 0\.4700" \
@@ -131,15 +131,25 @@ derived views_pin_renamed "$handoff/batara_lct_slow.lib" "$work/views/batara_lct
     $targets views --dir "$work/views" --floorplan "$floorplan/floorplan.json"
 
 # Timing models
-mkdir -p "$work/models" "$work/models_spef"
-sed -f "$cases/targets_models_fast_from_slow.sed" "$handoff/batara_lct_slow.lib" >"$work/models/batara_lct_fast.lib"
-derived models_fast_from_slow "$handoff/batara_lct_slow.lib" "$work/models/batara_lct_fast.lib" &&
+# Each case replaces one model in a copy of the good ones.
+mkdir -p "$work/models_spef"
+models_case() {
+  local name=$1 from=$2 to=$3
+  rm -rf "$work/models_$name"
+  mkdir -p "$work/models_$name"
+  cp "$handoff"/batara_lct_{slow,fast,typ}{,_early}.lib "$work/models_$name/"
+  sed -f "$cases/targets_models_$name.sed" "$handoff/$from" >"$work/models_$name/$to"
+  derived models_$name "$handoff/$from" "$work/models_$name/$to"
+}
+models_case fast_from_slow batara_lct_slow.lib batara_lct_fast.lib &&
   run_case models_fast_from_slow "^  fast: .* ns in the model, .* ns in the block$" \
-    $targets models --odb "$odb" --dir "$handoff" --models "$work/models" --corners fast
-sed -f "$cases/targets_models_cut_short.sed" "$handoff/batara_lct_slow.lib" >"$work/models/batara_lct_slow.lib"
-derived models_cut_short "$handoff/batara_lct_slow.lib" "$work/models/batara_lct_slow.lib" &&
+    $targets models --odb "$odb" --dir "$handoff" --models "$work/models_fast_from_slow" --corners fast
+models_case cut_short batara_lct_slow.lib batara_lct_slow.lib &&
   run_case models_cut_short "batara_lct_slow\.lib is cut short" \
-    $targets models --odb "$odb" --dir "$handoff" --models "$work/models" --corners slow
+    $targets models --odb "$odb" --dir "$handoff" --models "$work/models_cut_short" --corners slow
+models_case early_from_late batara_lct_slow.lib batara_lct_slow_early.lib &&
+  run_case models_early_from_late "^  slow early: clk to tx_data\[[0-9]+\] \((rise|fall)\) is .* ns in the model, .* ns in the block$" \
+    $targets models --odb "$odb" --dir "$handoff" --models "$work/models_early_from_late" --corners slow
 ln -s "$handoff/batara_lct.spef" "$handoff/batara_lct.func.sdc" "$work/models_spef/"
 ln -s "$handoff/batara_lct_typ.spef" "$work/models_spef/batara_lct_slow.spef"
 run_case models_spef_unscaled "batara_lct_slow\.spef has '\*C_UNIT 1 PF', sign-off's slow corner reads '\*C_UNIT 1\.12 PF'" \

@@ -1,7 +1,9 @@
-# Abstract of batara_lct with the chip's Metal5 tracks left open
-# The flow's abstract covers every occupied layer with one obstruction. On
-# Metal5 that would close the reserved tracks, so the Metal5 obstruction is
-# replaced by the bands between them, each kept a chip wire's spacing off.
+# Abstract of batara_lct with the chip's Metal5 tracks and pin access left open
+# The flow's abstract covers every occupied layer with one obstruction, pins
+# included, and a router that honours it finds no access point (DRT-0073).
+# The Metal5 obstruction is replaced by the bands between the reserved
+# tracks, each kept a chip wire's spacing off, and every signal pin then
+# gets a window of one routing pitch around it in its own layer.
 
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
@@ -54,6 +56,45 @@ if {[regexp -all $pattern $text] != 1} {
   error "handoff_lef: the abstract has no single Metal5 obstruction to replace"
 }
 regsub $pattern $text "\\1[string map {\\ \\\\ & \\&} [join $bands \n]]\n" text
+
+# Pin windows
+set windows [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set pitch [$layer getPitch]
+      set window [odb::newSetFromRect [expr {max([$box xMin] - $pitch, [$die xMin])}] \
+        [expr {max([$box yMin] - $pitch, [$die yMin])}] [expr {min([$box xMax] + $pitch, [$die xMax])}] \
+        [expr {min([$box yMax] + $pitch, [$die yMax])}]]
+      dict lappend windows [$layer getName] $window
+    }
+  }
+}
+
+# Each pin layer's obstruction less its windows
+foreach name [lsort [dict keys $windows]] {
+  set pattern "(\n    LAYER $name ;\n)((?:     RECT \[^\n\]*;\n)+)"
+  if {![regexp $pattern $text -> header rects]} {
+    error "handoff_lef: signal pins on $name, which the abstract does not obstruct"
+  }
+  set obstruction {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT +(\S+) +(\S+) +(\S+) +(\S+) +;} $rects] {
+    lappend obstruction [odb::newSetFromRect {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+  }
+  set open [odb::subtractSet [odb::orSets $obstruction] [odb::orSets [dict get $windows $name]]]
+  set lines {}
+  foreach rect [odb::getRectangles $open] {
+    lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] \
+      {expr {double($value) / $dbu}}]]
+  }
+  regsub $pattern $text "\\1[join $lines \n]\n" text
+  puts "handoff_lef: $name, [llength [dict get $windows $name]] pin windows, [llength $lines] obstruction rectangles"
+}
+
 set handle [open $::env(HANDOFF_LEF) w]
 puts -nonewline $handle $text
 close $handle

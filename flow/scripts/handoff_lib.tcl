@@ -1,4 +1,4 @@
-# Timing model of batara_lct at one corner
+# Late and early timing models of batara_lct at one corner
 # One corner is loaded in each session: with several, every model gets the
 # slow corner's clock-to-output, which hides hold misses at the chip.
 
@@ -60,3 +60,76 @@ read_spef $corner_spef
 # The SDC's 5% derates do not reach the model (its arcs come out the same
 # without them), so the chip applies its own derate to the instance.
 write_timing_model -library_name batara_lct_$::env(HANDOFF_CORNER) -cell_name batara_lct $::env(HANDOFF_LIB)
+
+# Earliest and latest clock to output
+# write_timing_model gives each clock-to-output arc its latest arrival only.
+# The arrivals are found again here as the model sees them, without derates
+# or output loads, one launching clock at a time.
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+set_load 0 [all_outputs]
+set arrivals [dict create]
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  set_output_delay 0 -clock $clock [all_outputs]
+  foreach edge {rise fall} type {rising_edge falling_edge} {
+    foreach transition {rise fall} {
+      foreach delay {min max} {
+        foreach end [sta::find_timing_paths -${edge}_from $clock -${transition}_to [all_outputs] -path_delay $delay \
+                       -group_path_count 1000000 -endpoint_path_count 1] {
+          if {![$end is_unconstrained]} {
+            dict set arrivals [list [get_full_name [$end pin]] $source $type $transition] $delay [$end data_arrival_time]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Early model
+# A copy of the model in which each clock-to-output table is moved by the
+# earliest arrival less the latest. The chip reads it as the min library of
+# the corner (read_liberty -min), so its hold checks see the earliest arrival.
+set handle [open $::env(HANDOFF_LIB)]
+set lines [split [read $handle] \n]
+close $handle
+set early {}
+set moved [dict create]
+set type {}
+set table {}
+foreach line $lines {
+  if {[regexp {^library \((\w+)\) \{$} $line -> name]} {
+    set line "library (${name}_early) \{"
+  } elseif {[regexp {^ *pin\("([^"]+)"\) \{$} $line -> pin] || [regexp {^ *timing\(\) \{$} $line]} {
+    set type {}
+  } elseif {[regexp {^ *related_pin : "([^"]+)";$} $line -> related]} {
+  } elseif {[regexp {^ *timing_type : (\w+);$} $line -> type]} {
+  } elseif {[regexp {^ *(\w+)\(\w+\) \{$} $line -> table]} {
+  } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall} &&
+            [regexp {^( *values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set key [list $pin $related $type [string range $table 5 end]]
+    if {![dict exists $arrivals $key min] || ![dict exists $arrivals $key max]} {
+      error "handoff_lib: no earliest or latest arrival for $key"
+    }
+    set shift [expr {([dict get $arrivals $key min] - [dict get $arrivals $key max]) * 1e9}]
+    set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
+    dict set moved $key $shift
+  }
+  lappend early $line
+}
+set unmatched {}
+foreach key [dict keys $arrivals] {
+  if {![dict exists $moved $key]} {
+    lappend unmatched $key
+  }
+}
+if {[dict size $moved] == 0 || [llength $unmatched] > 0} {
+  error "handoff_lib: [dict size $moved] clock-to-output tables moved, [llength $unmatched] arrivals without one, such as [lindex $unmatched 0]"
+}
+set handle [open $::env(HANDOFF_EARLY_LIB) w]
+puts -nonewline $handle [join $early \n]
+close $handle
+puts [format "handoff_lib: %d clock-to-output tables in %s moved, by up to %.3f ns" [dict size $moved] \
+  [file tail $::env(HANDOFF_EARLY_LIB)] [expr {-[tcl::mathfunc::min {*}[dict values $moved]]}]]
