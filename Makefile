@@ -89,9 +89,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 # The last slew, load, setup, hold and recovery misses are repaired with
 # extracted parasitics, and only the changed nets are routed again. Each
 # round reads the one before it and extracts it again, because a round times
-# its own new nets on estimates. Run 14 needed four: -1.74, -0.27, +0.04 and
-# -0.22 ns (recovery) before each. Fill and GDS follow as in the base
-# variant.
+# its own new nets on estimates. Run 14 needed four, with -1.74, -0.01,
+# +0.04 and -0.22 ns (recovery, behind the reset's sg13g2_buf_1 stages)
+# before each. Fill and GDS follow as in the base variant.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco1
 ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco2
 ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco3

@@ -27,29 +27,27 @@ rows (18.90 um), so that the core starts on the site grid. The die is then
 1.6 times as wide as it is tall, and the core is rounded up to whole sites
 and rows, which leaves the utilization a little under 52%.
 
-The figures below come from a run made before the units' RTL was complete,
-with the memory wrappers, reset synchronizers and ports as they are now and
-the cell area set to the planned 0.75 mm2 (``FLOORPLAN_CELL_AREA``). The
-floorplan check fails any database sized that way, and every synthesis
-redoes the sums from the real netlist. On the full design at six VCs (run 05)
-the sums are 0.861 mm2 of cells, 0.131 mm2 of scan growth and 0.708 mm2 of
-macros over a core of 3.285 mm2 (51.7%), in a die of 2340.96 x 1462.86 um.
+The figures below are those of the frozen RTL (``843d13a``) at six VCs,
+from the floorplan of run 10 (``flow/floorplan/floorplan.py`` at
+``86d2423``, written to ``floorplan/floorplan.json`` of the base variant).
+The floorplan check fails a database whose sums differ from its netlist,
+and every synthesis redoes them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells (planned)
-     - 750,000 um2
-   * - scan growth (3,948 flip-flops)
-     - 57,306 um2
+   * - standard cells (synthesized netlist)
+     - 859,454 um2
+   * - scan growth (9,098 flip-flops)
+     - 132,059 um2
    * - macros
      - 707,924 um2
    * - core
-     - 2172.00 x 1341.90 um, 2,914,607 um2, 52.0%
+     - 2305.44 x 1425.06 um, 3,285,390 um2, 51.7%
    * - die
-     - 2207.52 x 1379.70 um
+     - 2340.96 x 1462.86 um, 3,424,497 um2
 
 Macro rows and channels
 -----------------------

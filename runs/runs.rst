@@ -135,3 +135,21 @@ figures before the clock tree use ideal clocks.
      - 76
      - not run
      - 1.19 (standard cells)
+   * - `13 <13_base_flow.rst>`_
+     - ``843d13a`` RTL, ``13_base_flow.patch`` on ``04bed39`` (not merged), 8 threads
+     - global route (13a to 13c); 13c routed and extracted
+     - 13c: -0.62 (platform model) and -2.22 (fitted) at global route; -1.89 extracted
+     - -5.3 and -107.3; -59.3 extracted
+     - -0.09 extracted
+     - 0
+     - 0 (router, 13c)
+     - not read
+   * - `14 <14_signoff.rst>`_
+     - ``843d13a`` RTL, ``0036b07`` (four ECO rounds)
+     - GDS after four ECO rounds; whole sign-off, SIGNOFF PASS
+     - +0.050 (sign-off); -1.74 before the ECO
+     - 0 (sign-off)
+     - 0.018 (sign-off)
+     - 0
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
