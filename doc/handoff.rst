@@ -243,40 +243,39 @@ fails if any check passes.
 What has been run
 -----------------
 
-``make handoff`` and ``make checks`` ran on the routed database of run 11
-(``6_final.odb`` of the ECO variant after two rounds, flow of ``4d52f55``).
-Every view was written, including the GDS copy and the extracted SPEF
-with its three corner copies, and ``targets.py views`` found the same 281
-signal ports in the floorplan, the LEF, the netlist and all three models.
+``make handoff`` and ``make checks`` ran on the signed-off database of run
+14 (``6_final.odb`` of the ECO variant after four rounds, flow of
+``0036b07``), with ``SIGNOFF_REPORT`` set to that run's sign-off report.
+Every view was written, including the early timing models and the three
+corner copies of the SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 11's ``6_final.odb``
+     - result on run 14's ``6_final.odb``
    * - rules
-     - fails: 145 wire shapes of 42 clock nets above the leaf level lie on
-       Metal2 or Metal3 away from their cells' pins (110 on the base
-       database, before the ECO); padding 0 and reserved tracks 0, and all
-       566 clock trunks routed, so every rule is judged
+     - fails: 166 wire shapes of 41 clock nets above the leaf level lie on
+       Metal2 or Metal3 away from their cells' pins; padding 0 and reserved
+       tracks 0, and all 566 clock trunks routed, so every rule is judged
    * - scan_shift
      - passes, 8 chains, 1,438 shift cycles at 40 ns
    * - xprop_rtl, xprop_netlist
      - pass, 1,500 cycles and 1,478 beats each
    * - utilization
-     - passes, 51.73% starting and 57.91% placed utilization
+     - passes, 51.73% starting and 57.95% placed utilization
    * - clocks
-     - fails: mean ``s_axi_aclk`` less mean ``clk`` +0.197 ns at the slow
-       corner (limit 0.10), ``u_inject_ram`` and ``u_record_ram0`` clocked
-       0.783 and 0.767 ns ahead (0.8 to 1.2); ``clk`` skew 0.692 ns and mean
-       insertion 1.665 ns pass
+     - fails, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
+       less mean ``clk`` +0.165 ns at the slow corner (limit 0.10),
+       ``u_inject_ram`` and ``u_record_ram0`` clocked 0.757 and 0.733 ns
+       ahead (0.8 to 1.2), ``clk`` skew 0.741 ns (limit 0.73); mean
+       insertion 1.705 ns passes
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 11's whole sign-off report
-   * - pins, abstract, views
+     - passes with 2.000, 2.000 and 5 from run 14's whole sign-off report
+   * - pins, pin_order, abstract, views, models
      - pass
    * - checks-fail
-     - all 16 cases failed with the expected reason, on the clock-tree
-       database of ``a6523f2``; not run again on the routed one
+     - not run on this database
 
 The abstract and the timing models were then written again with their
 present scripts from run 10's routed base database (``6_final.odb`` of the

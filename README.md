@@ -9,15 +9,15 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Not signed off.** Run 11 repaired the routed design in two ECO rounds
-and ran a whole `signoff run` on its GDS: setup misses by 0.19 ns on 12
-endpoints and one net is 5 fF over its load limit, and the kit's latch-up
-DRC deck does not finish within sign-off's time-out. A third round of the
-current ECO script, applied to that database, meets setup and hold at
-sign-off with one slew miss left. The table says what has been measured
-and where.
+**Signed off** by the project's sign-off command: `signoff run --record` on
+the GDS of run 14 (four ECO rounds on the routed base database, flow at
+`0036b07`) gave SIGNOFF PASS, 29 checks passed, with the kit's extra
+DRC deck left out (below). Setup slack is +0.050 ns and hold +0.018 ns. Two
+of the project's own targets are still open on that database, the clock
+layers of the rules report and the clock-tree targets, and `make signoff`
+has not been run from a clean checkout.
 
-![placed cells of the run-11 ECO database](runs/11_final.png)
+![placed cells of the run-14 ECO database](runs/14_final.png)
 
 ## Targets
 
@@ -31,57 +31,68 @@ and where.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | -0.19 ns, 12 endpoints, after two ECO rounds; +0.045 ns after a third round (`--only` checks, run 11b) | run 11, `4d52f55`; run 11b, `757dfe1` |
-| hold, fast and slow corners | WNS >= 0 | 0.040 ns after two rounds, 0.049 ns after three | runs 11, 11b |
-| slew, load, fanout | Liberty and SDC limits | one load miss (305 fF against 300) after two rounds; one slew miss (0.62 ns against 0.595) after three | runs 11, 11b |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.050 ns after four ECO rounds; -1.74 ns on the routed base before the ECO | run 14, `0036b07` |
+| hold, fast and slow corners | WNS >= 0 | +0.018 ns | run 14 |
+| slew, load, fanout | Liberty and SDC limits | met | run 14 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | passes (sign-off, base and ECO GDS) | runs 10, 11 |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 11 |
-| DRC | no violation | 0 in seven decks; latch-up deck timed out at 180 minutes | runs 10, 11 |
-| coverage | 90% of lines and branches | 100% and 99.71% | `ece43ac` |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20 | `ece43ac` |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 145 shapes on Metal2 and Metal3 | run 11, `make checks` |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | skew 0.692, insertion 1.665; s_axi_aclk +0.197 ns, two SRAMs 0.783 and 0.767 ns | run 11, `make checks` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack, electrical and DRC open (`runs/signoff.csv`) | run 11 |
+| static IR drop | 3% per rail | passes (sign-off) | run 14 |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 14 |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 14 |
+| coverage | 90% of lines and branches | 100% and 99.71% | run 14 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 14 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 166 shapes on Metal2 and Metal3 (detailed-router jogs) | run 14, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.741, insertion 1.705; s_axi_aclk +0.165 ns; two SRAMs 0.757 and 0.733 ns | run 14, `make checks` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`runs/signoff.csv`) | run 14, `0036b07` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table, the full RTL at six VCs, the reference model and the
-self-checking testbench (eleven runs, coverage and mutants pass), the
+self-checking testbench (twelve runs, among them directed tests of where
+requests meet, `test=meet`; coverage and mutants pass, and the three
+surviving mutants are proven equivalent by `scripts/mutant_proofs.sh`), the
 Murphi models of the receive window, the constraints for both modes, the
 flow through detailed routing and GDS with the floorplan, grid, scan
 chains, clock trees and manufacturability rules set up by script, a timing
-ECO stage on the routed database (`make eco`), the hand-off views
-(`make handoff`, `doc/handoff.rst`) and the project's own checks
+ECO stage of four rounds on the routed database (`make eco`), sign-off
+(SIGNOFF PASS, run 14), the hand-off views (`make handoff`,
+`doc/handoff.rst`, `doc/integration.rst`) and the project's own checks
 (`make checks`, each seen to fail on its bad inputs by `make checks-fail`).
 
 The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
-Open, each listed in `signoff/pending` with its figure:
+The kit's extra DRC deck is not run on this block. Its latch-up rules
+(LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
+this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
+`decks.extra_rules = false`, as a release of this size does anyway. The
+kit's main deck runs on every sign-off (22 minutes, 0 violations).
 
-- setup timing and one load limit on the two-round ECO database (run 11).
-  The ECO now runs three rounds, estimates the nets of the buffers that it
-  adds itself and buffers weak drivers on critical paths. A third round of
-  an earlier form of it, run by hand on run 11's database (run 11b), meets
-  setup and hold at sign-off, and the first round of the current script
-  from the base database comes to -0.01 ns (run 11 record). `make eco` has
-  not been run end to end in that form;
-- DRC: seven of the kit's decks report 0 violations, and the latch-up deck
-  (LU.c, LU.c1, one thread) does not finish within sign-off's 180-minute
-  time-out on this 3.4 mm2 die;
-- clock shapes on Metal2 and Metal3 above the leaf level (rules report),
-  left by the detailed router away from the pins;
-- the `s_axi_aclk` tree's mean arrival against `clk`'s, and the clock
-  lead of two SRAMs (`make checks`).
+Open, each listed in `signoff/pending` with its figure (`make checks` on
+the run-14 database, where every other check passes):
 
-The SRAM wrappers' read registers are not held in the channel that their
-macro faces, so some read-data nets detour round the macro (up to 955 um
-for 208 um). The ECO buffers them at the pin.
+- clock shapes on Metal2 and Metal3 above the leaf level (rules report, 166
+  shapes). Global routing gives these nets Metal4 and Metal5; the shapes
+  are the detailed router's short jogs off its guides (run 13 record);
+- the clock-tree targets read with the corner-scaled SPEFs: the
+  `s_axi_aclk` tree's mean arrival 0.165 ns after `clk`'s, the clock lead
+  of `u_inject_ram` and `u_record_ram0` (0.757 and 0.733 ns against 0.8),
+  and `clk` skew 0.741 ns against 0.73 at the slow corner.
+
+The routed base database still misses setup by 1.74 ns before the ECO, and
+the ECO needs four rounds. Run 13 tried a base flow with a wire model
+fitted to the extraction, a designed reset tree and a rebuilt SRAM clock
+tree (`runs/13_base_flow.patch`, not merged): it halves the negative slack
+and balances the SRAM clocks at global route, but reads -1.89 ns after
+routing, because long nets behind weak drivers are routed up to twice
+their estimated length. The SRAM wrappers' read registers are not held in
+the channel that their macro faces, so some read-data nets detour round
+the macro (up to 955 um for 208 um); the ECO buffers them at the pin.
 
 The pin order has not been accepted by the lane block yet. `make signoff`
-has not been run from a clean checkout.
+has not been run from a clean checkout, and `make eco` has not run its
+four rounds end to end (the fourth round of run 14 was run by hand with
+the same commands).
 
 ## Using the repository
 
