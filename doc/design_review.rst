@@ -124,7 +124,9 @@ Bench runs are named by their plusargs in ``design.json``.
        registers stand on the far side of their macro, and their read data
        detour round it (``u_desc_ram``'s ``A_DOUT[37]``: 208 um apart, 955 um
        routed, 200 fF against 64). The ECO buffers such pins (run 11), and
-       the wrappers are not yet held in their channels.
+       the wrappers are not yet held in their channels. Run 12 fenced whole
+       wrappers, which channel B east cannot hold; run 13 gives the SRAM
+       clock leaves a straight wire each along their channels.
    * - R12
      - Macro data hold 1.05 ns and address hold 0.85 ns at the slow corner
        need about two delay cells per input, about a thousand cells.
@@ -140,6 +142,8 @@ Bench runs are named by their plusargs in ``design.json``.
        ECO, and sign-off of the routed ECO database meets hold at the slow,
        typical and fast corners in both modes. Run 11's two ECO rounds add
        33 and 11 hold buffers, and sign-off reads 0.04 ns of hold slack.
+       Run 14's four rounds add 33, 8, 1 and 0, and its whole sign-off
+       reads 0.018 ns of hold slack (SIGNOFF PASS).
    * - R13
      - With the flow's core margin the core comes to 54% utilization, and
        the macros leave about 8 um at the sides. Metal5 tracks at 0.48 um.
