@@ -275,7 +275,7 @@ corner copies of the SPEF.
    * - pins, pin_order, abstract, views, models
      - pass
    * - checks-fail
-     - not run on this database
+     - all 30 cases failed with the expected reason
 
 The abstract and the timing models were then written again with their
 present scripts from run 10's routed base database (``6_final.odb`` of the
