@@ -221,9 +221,9 @@ injector's own read of that entry.
 Coverage and mutants
 --------------------
 
-The figures below were taken before ``test=meet`` was added, from::
-
-    signoff run signoff/batara_lct.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff_cov
+The figures below come from run 14's whole sign-off (``signoff run
+signoff/batara_lct.toml -j 10 --record``), with ``test=meet`` among the
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +231,7 @@ The figures below were taken before ``test=meet`` was added, from::
    * - item
      - result
    * - bench
-     - 11 runs pass, 5.2 s of simulation together (69 s for the
-       check, build included)
+     - 12 runs pass (16 items)
    * - lines
      - 100%, 2,047 of 2,047 (bar 90%)
    * - branches
