@@ -118,11 +118,14 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 
-# Sign-off of the final database, then the project's own checks
-# The checks run even when the command fails, so that one run shows every
-# miss, and the target fails if either does.
+# Hand-off views, sign-off of the final database, then the project's own checks
+# The views come first, since sign-off compares the committed ones with them
+# ([[rebuilt]]). The checks run even when the command fails, so that one run
+# shows every miss, and the target fails if any step does. A release runs
+# make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 signoff: eco
-	status=0; $(SIGNOFF) || status=1; $(MAKE) -k handoff checks || status=1; exit $$status
+	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Continuous integration
 # The design and bench checks, the flow through legal placement with its

@@ -11,6 +11,16 @@ the database alone, so the views of one run always belong together.
 Views
 -----
 
+The abstract, the six timing models, the pin order and the rules report are
+also committed under ``views/``, as the chip team takes them at a release.
+Each carries the make target that wrote it: a first comment line in the
+abstract, the pin order and the rules report, and the library's ``comment``
+attribute in each model. Sign-off's ``rebuilt`` check compares each committed
+file with the one that ``make handoff`` has just built (``[[rebuilt]]`` in
+``signoff/batara_lct.toml``; Liberty figures within 1%), and ``make signoff``
+builds the views before it runs the command. The GDS, the netlists and the
+SPEF are built and never committed.
+
 .. list-table::
    :header-rows: 1
 
@@ -63,10 +73,12 @@ Views
      - ``targets.py pin-order``
      - ``targets.py pin-order``, against the floorplan and the lane
        block's order, before the file is kept
-   * - ``build/checks/rules.rpt``
-     - violations of each manufacturability rule
-     - ``rules_check.tcl``
-     - fails unless all three rules are judged and read zero
+   * - ``batara_lct.rules.rpt``
+     - violations of each manufacturability rule, clock nets by name
+     - ``rules_check.tcl`` (``make handoff-rules``), kept only when every
+       rule was judged and the report is whole
+     - ``make check-rules``, which judges the database again into
+       ``build/checks/rules.rpt`` and fails unless all three rules read zero
 
 The abstract starts from the flow's ``write_abstract_lef
 -bloat_occupied_layers``, which covers each used layer with one obstruction,

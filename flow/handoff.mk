@@ -35,9 +35,9 @@ ifeq ($(filter extract estimate,$(HANDOFF_PARASITICS)),)
 $(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS), not extract or estimate)
 endif
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-rules
 
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-rules
 
 handoff-gds: $(HANDOFF_DIR)/batara_lct.gds
 handoff-lef: $(HANDOFF_DIR)/batara_lct.lef
@@ -46,6 +46,13 @@ handoff-netlist: $(HANDOFF_DIR)/batara_lct.v $(HANDOFF_DIR)/batara_lct.pg.v
 handoff-spef: $(handoff_spef)
 handoff-sdc: $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/batara_lct.$(m).sdc)
 handoff-pins: $(HANDOFF_DIR)/batara_lct.pins.csv
+handoff-rules: $(HANDOFF_DIR)/batara_lct.rules.rpt
+
+# The views committed under views/ at a release (the abstract, the timing
+# models, the pin order and the rules report) each carry a first line or a
+# Liberty comment naming the make target that wrote them; sign-off compares
+# them with these ([[rebuilt]] in signoff/batara_lct.toml).
+generated_by = written by make $(1) from the signed-off database
 
 # Layout
 $(HANDOFF_DIR)/batara_lct.gds: $(HANDOFF_GDS)
@@ -56,6 +63,7 @@ $(HANDOFF_DIR)/batara_lct.gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR)/batara_lct.lef: $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
 	@mkdir -p $(@D)
 	HANDOFF_ODB=$< HANDOFF_LEF=$@.new $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl >$@.log 2>&1 || (tail -20 $@.log; false)
+	sed -i '1i # batara_lct abstract, $(call generated_by,handoff-lef) (flow/scripts/handoff_lef.tcl)' $@.new
 	python3 scripts/targets.py abstract --lef $@.new --odb $<
 	mv $@.new $@
 
@@ -94,10 +102,29 @@ $(HANDOFF_DIR)/batara_lct_%.lib $(HANDOFF_DIR)/batara_lct_%_early.lib: $(HANDOFF
 	  HANDOFF_SDC=$(HANDOFF_DIR)/batara_lct.func.sdc HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(handoff_spef) \
 	  $(HANDOFF_OPENROAD) flow/scripts/handoff_lib.tcl >$(HANDOFF_DIR)/batara_lct_$*.lib.log 2>&1 || \
 	  (tail -20 $(HANDOFF_DIR)/batara_lct_$*.lib.log; rm -f $(HANDOFF_DIR)/batara_lct_$*.lib $(HANDOFF_DIR)/batara_lct_$*_early.lib; false)
+	for lib in $(HANDOFF_DIR)/batara_lct_$*.lib $(HANDOFF_DIR)/batara_lct_$*_early.lib; do \
+	  sed -i '2s|^  comment                        : "";$$|  comment                        : "$(call generated_by,handoff-lib) (flow/scripts/handoff_lib.tcl)";|' $$lib && \
+	  sed -n 2p $$lib | grep -q 'make handoff-lib' || { echo "$$lib: no empty comment on line 2 to name its generator"; rm -f $$lib; exit 1; }; \
+	done
 
 # Pin order, written from the database and kept once it matches the
 # floorplan and the lane block's order
 $(HANDOFF_DIR)/batara_lct.pins.csv: $(HANDOFF_ODB) $(HANDOFF_FLOORPLAN)/floorplan.json doc/interface.rst
 	@mkdir -p $(@D)
 	python3 scripts/targets.py pin-order --odb $(HANDOFF_ODB) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json --write $@.new
+	mv $@.new $@
+
+# Manufacturability rules report of the final database, kept whether or not
+# a rule is broken (make check-rules judges it), but only when every rule was
+# judged and the report is whole
+$(HANDOFF_DIR)/batara_lct.rules.rpt: $(HANDOFF_ODB) flow/scripts/rules_check.tcl flow/scripts/rules_report.tcl flow/constraints/func.sdc
+	@mkdir -p $(@D)
+	RULES_ODB=$< RULES_LIBS="$(call handoff_libs,slow)" RULES_SDC=flow/constraints/func.sdc RULES_REPORT=$@.new \
+	  $(HANDOFF_OPENROAD) flow/scripts/rules_check.tcl >$@.log 2>&1; \
+	last=$$(tail -1 $@.log); \
+	if ! echo "$$last" | grep -Eq '^(PASS rules: clock 0, padding 0, tracks 0 violations|FAIL rules: clock [0-9]+, padding [0-9]+, tracks [0-9]+ \(rules_report: manufacturability rules broken)'; then \
+	  echo "rules report not judged in full: $$last"; rm -f $@.new; exit 1; fi; \
+	if ! tail -1 $@.new | grep -Eq '^Summary: clock [0-9]+, padding [0-9]+, tracks [0-9]+$$' || grep -q '^Not judged' $@.new; then \
+	  echo "$@.new is cut short or not judged in full"; rm -f $@.new; exit 1; fi
+	sed -i '1i # batara_lct manufacturability rules report, $(call generated_by,handoff-rules) (flow/scripts/rules_check.tcl)' $@.new
 	mv $@.new $@

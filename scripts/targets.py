@@ -590,7 +590,8 @@ def check_pins(args):
 
 
 def check_pin_order_file(path, planned):
-    lines = existing(path, "pin order").read_text().splitlines()
+    # Comment lines, such as the hand-off file's generator line, are skipped
+    lines = [l for l in existing(path, "pin order").read_text().splitlines() if not l.startswith("#")]
     header = "edge,index,pin,direction,layer,x_um,y_um"
     if not lines or lines[0] != header:
         raise Fail("%s does not start with %s" % (path, header))
@@ -621,6 +622,8 @@ def check_pin_order_file(path, planned):
 # eight data bits and then their K flag.
 INTERFACE_DOC = ROOT / "doc" / "interface.rst"
 PIN_ORDER_HEADER = "edge,index,pin,direction,layer,x_um,y_um"
+# The hand-off file's first line names its generator
+PIN_ORDER_GENERATOR = "# batara_lct pin order, written by make handoff-pins from the signed-off database (scripts/targets.py pin-order)"
 EDGES = ("south", "north", "west", "east")
 
 PIN_TCL = r"""
@@ -675,7 +678,7 @@ def database_pin_order(odb):
 
 
 def pin_order_text(rows):
-    return "\n".join([PIN_ORDER_HEADER] + ["%s,%d,%s,%s,%s,%.3f,%.3f" % tuple(r) for r in rows]) + "\n"
+    return "\n".join([PIN_ORDER_GENERATOR, PIN_ORDER_HEADER] + ["%s,%d,%s,%s,%s,%.3f,%.3f" % tuple(r) for r in rows]) + "\n"
 
 
 def lane_block_order(path):
@@ -712,8 +715,8 @@ def check_pin_order(args):
         print("wrote %s" % args.write)
     if args.pin_order:
         given = existing(args.pin_order, "pin order").read_text().splitlines()
-        if not given or given[0] != PIN_ORDER_HEADER:
-            raise Fail("%s does not start with %s" % (args.pin_order, PIN_ORDER_HEADER))
+        if given[:2] != [PIN_ORDER_GENERATOR, PIN_ORDER_HEADER]:
+            raise Fail("%s does not start with the lines %r and %r" % (args.pin_order, PIN_ORDER_GENERATOR, PIN_ORDER_HEADER))
         written = text.splitlines()
         if given != written:
             first = next((g for g, w in zip(given, written) if g != w), None)

@@ -14,6 +14,44 @@ gds = "build/flow/results/ihp-sg13g2/batara_lct/eco/6_final.gds"
 [decks]
 extra_rules = false
 
+# Hand-off views committed at a release, each equal to the one that make
+# handoff has just built from the signed-off database
+[[rebuilt]]
+committed = "views/batara_lct.lef"
+built = "build/handoff/batara_lct.lef"
+
+[[rebuilt]]
+committed = "views/batara_lct_slow.lib"
+built = "build/handoff/batara_lct_slow.lib"
+
+[[rebuilt]]
+committed = "views/batara_lct_typ.lib"
+built = "build/handoff/batara_lct_typ.lib"
+
+[[rebuilt]]
+committed = "views/batara_lct_fast.lib"
+built = "build/handoff/batara_lct_fast.lib"
+
+[[rebuilt]]
+committed = "views/batara_lct_slow_early.lib"
+built = "build/handoff/batara_lct_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/batara_lct_typ_early.lib"
+built = "build/handoff/batara_lct_typ_early.lib"
+
+[[rebuilt]]
+committed = "views/batara_lct_fast_early.lib"
+built = "build/handoff/batara_lct_fast_early.lib"
+
+[[rebuilt]]
+committed = "views/batara_lct.pins.csv"
+built = "build/handoff/batara_lct.pins.csv"
+
+[[rebuilt]]
+committed = "views/batara_lct.rules.rpt"
+built = "build/handoff/batara_lct.rules.rpt"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

@@ -87,7 +87,7 @@ derived pin_order_swapped "$floorplan/pin_order.csv" "$work/pin_order.csv" &&
 
 # Hand-off pin order
 if $targets pin-order --odb "$odb" --floorplan "$floorplan/floorplan.json" --write "$work/pins.csv" >"$work/pins.log" 2>&1; then
-  sed -f "$cases/targets_pin_order_swapped.sed" "$work/pins.csv" >"$work/handoff_pins_swapped.csv"
+  sed -f "$cases/targets_handoff_pins_swapped.sed" "$work/pins.csv" >"$work/handoff_pins_swapped.csv"
   derived handoff_pins_swapped "$work/pins.csv" "$work/handoff_pins_swapped.csv" &&
     run_case handoff_pins_swapped "handoff_pins_swapped\.csv differs from the database at 'south,1,tx_ready" \
       $targets pin-order --odb "$odb" --floorplan "$floorplan/floorplan.json" --pin-order "$work/handoff_pins_swapped.csv"

@@ -196,7 +196,8 @@ if {"$clock_min $clock_max" != $allowed} {
 if {$routed < [llength $trunks]} {
   lappend report_lines "  wires not judged yet: [expr {[llength $trunks] - $routed}] nets unrouted"
 }
-set report_lines [concat $report_lines $clock_detail]
+# By net name, since the nets come in no fixed order
+set report_lines [concat $report_lines [lsort $clock_detail]]
 lappend report_lines "  violations: $clock_violations"
 
 # Rule 2: one site of padding beside every cell with six or more signal pins

@@ -1,0 +1,3 @@
+# Hand-off pin order (a generator line, then the header) with its first two pins swapped
+3{h;d}
+4G
