@@ -102,9 +102,11 @@ and a Metal3 pin on the west or east edge in a 1.22 x 1.04 um one, 0.42 um
 clear. That is more than the 0.24 um spacing that a wide obstruction needs
 from a wire running along it for up to 10 um, so a chip wire of minimum
 width can enter each pin straight from outside the block. Metal1 and Metal2
-carry no pins and stay closed. Note that the TopMetal1 obstruction still
-covers the supply pins, which the chip reaches from TopMetal2 through its
-own vias.
+carry no pins and stay closed. TopMetal1 is closed between the supply
+stripes and open over them: each supply pin shape is cut out of the
+TopMetal1 obstruction exactly, so that the chip's vias from its TopMetal2
+grid land on the pins. ``targets.py abstract`` fails on a supply pin under
+an obstruction and on any other opening in TopMetal1.
 
 The constraints source sign-off's port-budget procedures
 (``at_mean_arrival``), which the chip does not have. ``handoff_sdc.tcl``

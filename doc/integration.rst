@@ -397,7 +397,8 @@ Abstract
 
 * signal pins on their own layers and places as in the database (Metal4 on
   the south and north edges, Metal3 on the west and east edges);
-* ``VDD`` and ``VSS`` pins on TopMetal1 alone;
+* ``VDD`` and ``VSS`` pins on TopMetal1 alone, and a TopMetal1 obstruction
+  between them, so that TopMetal1 is open exactly over the supply pins;
 * obstructions on Metal1 to Metal4 over the whole block except a window at
   each pin, and on Metal5 over the whole block except the reserved tracks;
 * nothing on TopVia2 or TopMetal2.
@@ -413,8 +414,9 @@ from the database's pins with odb's polygon sets.
 reserved track or a pin's window, a reserved track covered anywhere along its
 length, a gap in the Metal1 to Metal4 obstructions away from the pins, a pin
 under an obstruction or within the layer's spacing of one, a supply pin off
-TopMetal1 and any shape on TopMetal2 each fail it. The TopMetal1 obstruction
-covers the supply pins too, which the chip reaches from TopMetal2.
+TopMetal1, a supply pin under the TopMetal1 obstruction, a gap in that
+obstruction away from the supply pins and any shape on TopMetal2 each fail
+it. The chip reaches the supply pins from TopMetal2 through its own vias.
 
 On run 10's database the abstract has 18 pin windows on Metal3 and 263 on
 Metal4, with 870 of 870 reserved tracks open. OpenROAD's pin access

@@ -904,6 +904,19 @@ def check_abstract(args):
         if placed and shapes != placed:
             problems.append("%s has %d %s shapes, the database %d in other places" % (name, len(shapes), SUPPLY_LAYER, len(placed)))
 
+    # TopMetal1 closed except over the supply pins, which the chip's vias
+    # from TopMetal2 land on
+    supply_boxes = [box for name in supply for layer, box in pins.get(name, {"shapes": []})["shapes"] if layer == SUPPLY_LAYER]
+    top_obstruction = obstructions.get(SUPPLY_LAYER, [])
+    covered = [box for box in supply_boxes if any(overlaps(box, b) for b in top_obstruction)]
+    if covered:
+        problems.append("%s: %d supply pin shapes lie under an obstruction, such as %.3f %.3f %.3f %.3f"
+                        % ((SUPPLY_LAYER, len(covered)) + tuple(covered[0])))
+    holes = uncovered(die, top_obstruction + supply_boxes)
+    if holes:
+        problems.append("%s: %d openings away from every supply pin, the first %.3f %.3f %.3f %.3f"
+                        % ((SUPPLY_LAYER, len(holes)) + tuple(holes[0])))
+
     # Nothing of ours on the chip's layers
     for layer in CHIP_LAYERS:
         found = len(obstructions.get(layer, [])) + sum(1 for p in pins.values() for l, _ in p["shapes"] if l == layer)
@@ -1047,10 +1060,11 @@ def check_views(args):
     problems = []
     views = {"floorplan.json": planned, "batara_lct.lef": lef_ports(folder / "batara_lct.lef"),
              "batara_lct.v": netlist_ports(folder / "batara_lct.v")}
+    # The late and the early model of each corner
     for corner in sorted(LIBERTY_CORNERS):
-        name = "batara_lct_%s.lib" % corner
-        views[name], found = liberty_ports(folder / name, corner)
-        problems += found
+        for name in ("batara_lct_%s.lib" % corner, "batara_lct_%s_early.lib" % corner):
+            views[name], found = liberty_ports(folder / name, corner)
+            problems += found
 
     # Ports and directions
     for name, ports in views.items():

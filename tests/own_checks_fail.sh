@@ -118,16 +118,22 @@ supply_layer VDD has shapes on Metal5, not on TopMetal1 alone
 topmetal2 shapes on TopMetal2, which belongs to the chip
 metal2_gap Metal2: 1 openings away from every pin
 pins_covered Metal4: 263 pins lie under an obstruction
+supply_covered TopMetal1: 61 supply pin shapes lie under an obstruction
 track_covered 1 Metal5 shapes close a reserved track: 1000\.000 600\.000
 metal5_gap Metal5 openings are not reserved tracks, the first 1000\.000 .* which is not reserved
 END
 
 # Hand-off views
 mkdir -p "$work/views"
-cp "$handoff"/batara_lct.{lef,v,func.sdc,shift.sdc} "$handoff"/batara_lct_{slow,fast,typ}.lib "$work/views/"
+cp "$handoff"/batara_lct.{lef,v,func.sdc,shift.sdc} "$handoff"/batara_lct_{slow,fast,typ}{,_early}.lib "$work/views/"
 sed -f "$cases/targets_views_pin_renamed.sed" "$handoff/batara_lct_slow.lib" >"$work/views/batara_lct_slow.lib"
 derived views_pin_renamed "$handoff/batara_lct_slow.lib" "$work/views/batara_lct_slow.lib" &&
   run_case views_pin_renamed "batara_lct_slow\.lib lacks 1 ports, such as tx_valid" \
+    $targets views --dir "$work/views" --floorplan "$floorplan/floorplan.json"
+cp "$handoff/batara_lct_slow.lib" "$work/views/batara_lct_slow.lib"
+sed -f "$cases/targets_views_pin_renamed.sed" "$handoff/batara_lct_fast_early.lib" >"$work/views/batara_lct_fast_early.lib"
+derived views_early_pin_renamed "$handoff/batara_lct_fast_early.lib" "$work/views/batara_lct_fast_early.lib" &&
+  run_case views_early_pin_renamed "batara_lct_fast_early\.lib lacks 1 ports, such as tx_valid" \
     $targets views --dir "$work/views" --floorplan "$floorplan/floorplan.json"
 
 # Timing models

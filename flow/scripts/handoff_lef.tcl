@@ -58,15 +58,16 @@ if {[regexp -all $pattern $text] != 1} {
 regsub $pattern $text "\\1[string map {\\ \\\\ & \\&} [join $bands \n]]\n" text
 
 # Pin windows
+# A signal pin's window reaches one routing pitch beyond it. A supply pin's
+# is the pin itself, so that TopMetal1 stays closed between the stripes and
+# open over them, where the chip's vias from TopMetal2 land.
 set windows [dict create]
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set pitch [$layer getPitch]
+      set pitch [expr {$supply ? 0 : [$layer getPitch]}]
       set window [odb::newSetFromRect [expr {max([$box xMin] - $pitch, [$die xMin])}] \
         [expr {max([$box yMin] - $pitch, [$die yMin])}] [expr {min([$box xMax] + $pitch, [$die xMax])}] \
         [expr {min([$box yMax] + $pitch, [$die yMax])}]]
@@ -79,7 +80,7 @@ foreach bterm [$block getBTerms] {
 foreach name [lsort [dict keys $windows]] {
   set pattern "(\n    LAYER $name ;\n)((?:     RECT \[^\n\]*;\n)+)"
   if {![regexp $pattern $text -> header rects]} {
-    error "handoff_lef: signal pins on $name, which the abstract does not obstruct"
+    error "handoff_lef: pins on $name, which the abstract does not obstruct"
   }
   set obstruction {}
   foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT +(\S+) +(\S+) +(\S+) +(\S+) +;} $rects] {
