@@ -153,3 +153,12 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (main deck; extra deck not run)
      - 1.90 (design area with macros)
+   * - `16 <16_clock_round.rst>`_
+     - ``843d13a`` RTL, ``16_clock_round.patch`` on ``0649bbf`` (not merged), 6 threads
+     - one clock round on run 14's ECO database, routed and extracted
+     - +0.050 (sign-off slack check)
+     - 0 (sign-off)
+     - 0.053 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 1.90 (design area with macros)
