@@ -86,10 +86,13 @@ again, and one on ``axi_clock_delay_net_12``. The guides that the ECO's
 incremental global route gave ``macro_clock_west`` are on Metal2 (10),
 Metal3 (11), Metal4 (10) and Metal5 (2), with a 117 um wire on Metal2,
 where ``macro_clock_east``, routed in the base flow, has Metal4 (40) and
-Metal5 (13) besides its pin access. A session that set the constraints
-and the flow's layer ranges (the block read back Metal4 to Metal5 for
-clocks), destroyed that net's wire and routed it incrementally got the
-same guides. So the incremental global route does not give a rerouted
+Metal5 (13) besides its pin access; on run 14's database
+``macro_clock_west`` had Metal4 (26) and Metal5 (10). A session that set
+the constraints and the flow's layer ranges (the block read back Metal4 to
+Metal5 for clocks), destroyed that net's wire and routed it incrementally
+got the same guides, and so did one that gave ``set_routing_layers
+-signal Metal2-Metal5 -clock Metal4-Metal5`` again just before
+``global_route -start_incremental``. So the incremental global route does not give a rerouted
 clock net the clock layer range, which also explains part of the ECO's
 rise from 110 clock shapes on the base database to 166. Why the router
 does so was not found.
