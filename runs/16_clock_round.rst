@@ -92,10 +92,16 @@ the constraints and the flow's layer ranges (the block read back Metal4 to
 Metal5 for clocks), destroyed that net's wire and routed it incrementally
 got the same guides, and so did one that gave ``set_routing_layers
 -signal Metal2-Metal5 -clock Metal4-Metal5`` again just before
-``global_route -start_incremental``. So the incremental global route does not give a rerouted
-clock net the clock layer range, which also explains part of the ECO's
-rise from 110 clock shapes on the base database to 166. Why the router
-does so was not found.
+``global_route -start_incremental``. A full ``global_route`` in the same session, with only that
+net's wire destroyed (the router routes only nets without wires), gave it
+Metal4 (34) and Metal5 (13) besides Metal1 to Metal3 (6 each) for pin
+access. So the incremental global route does not give a rerouted clock
+net the clock layer range that a full global route gives it, which also
+explains part of the ECO's rise from 110 clock shapes on the base database
+to 166. Why the incremental mode differs was not found in the router. A
+clock round could route its touched clock nets with a full global route
+in a session of their own before the incremental one; that was not
+tried.
 
 Clock shapes of run 14, read further
 ------------------------------------
