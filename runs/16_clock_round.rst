@@ -98,10 +98,13 @@ Metal4 (34) and Metal5 (13) besides Metal1 to Metal3 (6 each) for pin
 access. So the incremental global route does not give a rerouted clock
 net the clock layer range that a full global route gives it, which also
 explains part of the ECO's rise from 110 clock shapes on the base database
-to 166. Why the incremental mode differs was not found in the router. A
-clock round could route its touched clock nets with a full global route
-in a session of their own before the incremental one; that was not
-tried.
+to 166. Why the incremental mode differs was not found in the router. A second
+trial (variant ``clock2``) called a full ``global_route`` in the round's
+own session just after ``global_route -end_incremental``, while the 15
+changed nets were still without wires: the router routed nothing again
+(no GRT message), the guides stayed on Metal2 to Metal5, and the rules
+report read 204 again. A full global route of the touched clock nets in
+a session of their own, before the round, was not tried.
 
 Clock shapes of run 14, read further
 ------------------------------------
