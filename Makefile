@@ -122,7 +122,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 # The views come first, since sign-off compares the committed ones with them
 # ([[rebuilt]]). The checks run even when the command fails, so that one run
 # shows every miss, and the target fails if any step does. A release runs
-# make signoff SIGNOFF_FLAGS="--release --record".
+# SIGNOFF_FLAGS="--release -j 12" make signoff, with the flags in the
+# environment: on make's command line they would enter the flow's variables
+# and so every stage's digest. The command takes --release or --record, not
+# both; the record (runs/signoff.csv) is written by a run of its own.
 SIGNOFF_FLAGS ?=
 signoff: eco
 	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status

@@ -153,6 +153,15 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (main deck; extra deck not run)
      - 1.90 (design area with macros)
+   * - `15 <15_release.rst>`_
+     - ``843d13a`` RTL, ``62cd4eb`` (flow) and ``b40065a`` (release candidate), clean checkout, 8 threads
+     - GDS after four ECO rounds; whole sign-off with ``--release``, SIGNOFF PASS
+     - +0.050 (sign-off); -1.74 before the ECO
+     - 0 (sign-off)
+     - 0.018 (sign-off)
+     - 0
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
    * - `16 <16_clock_round.rst>`_
      - ``843d13a`` RTL, ``16_clock_round.patch`` on ``0649bbf`` (not merged), 6 threads
      - one clock round on run 14's ECO database, routed and extracted

@@ -9,15 +9,21 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Signed off** by the project's sign-off command: `signoff run --record` on
-the GDS of run 14 (four ECO rounds on the routed base database, flow at
-`0036b07`) gave SIGNOFF PASS, 29 checks passed, with the kit's extra
-DRC deck left out (below). Setup slack is +0.050 ns and hold +0.018 ns. Two
-of the project's own targets are still open on that database, the clock
-layers of the rules report and the clock-tree targets, and `make signoff`
-has not been run from a clean checkout.
+**Release 1.0** is the commit that adds this paragraph, tagged `v1.0`. Run
+15 (`runs/15_release.rst`) built it from RTL in a clean checkout: `make eco`
+at `62cd4eb`, then `SIGNOFF_FLAGS="--release -j 12" make signoff` at the
+release candidate `b40065a` in the same checkout (same flow inputs, so no
+stage ran again), which wrote the hand-off views and gave **SIGNOFF PASS**
+for `batara_lct` with `signoff run --release`, 30 checks. The release
+commit adds to `b40065a` only this README, the run records and a comment in
+the Makefile. The four ECO rounds read the same figures as run 14's, and the
+views built equal run 14's byte for byte. Setup slack is +0.050 ns at the
+slow corner and hold +0.018 ns. Two of the project's own targets stay open
+in `make checks`: the clock layers of the rules report and the clock-tree
+targets (below). The kit's extra DRC deck is not run on this block, and the
+pin order is delivered but not yet accepted by the lane block's owner.
 
-![placed cells of the run-14 ECO database](runs/14_final.png)
+![placed cells of the release database](runs/15_release.png)
 
 ## Targets
 
@@ -31,19 +37,19 @@ has not been run from a clean checkout.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.050 ns after four ECO rounds; -1.74 ns on the routed base before the ECO | run 14, `0036b07` |
-| hold, fast and slow corners | WNS >= 0 | +0.018 ns | run 14 |
-| slew, load, fanout | Liberty and SDC limits | met | run 14 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.050 ns after four ECO rounds; -1.74 ns on the routed base before the ECO | run 15, `b40065a` (run 14 the same) |
+| hold, fast and slow corners | WNS >= 0 | +0.018 ns | run 15 |
+| slew, load, fanout | Liberty and SDC limits | met | run 15 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | passes (sign-off) | run 14 |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 14 |
-| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 14 |
-| coverage | 90% of lines and branches | 100% and 99.71% | run 14 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 14 |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 166 shapes on Metal2 and Metal3 (detailed-router jogs) | run 14, `make checks` |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.741, insertion 1.705; s_axi_aclk +0.165 ns; two SRAMs 0.757 and 0.733 ns | run 14, `make checks` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`runs/signoff.csv`) | run 14, `0036b07` |
+| static IR drop | 3% per rail | 0.51% (6.1 mV, sign-off) | run 15 |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 15 |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 15 |
+| coverage | 90% of lines and branches | 100% and 99.71% | run 15 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 15 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 166 shapes on Metal2 and Metal3 (detailed-router jogs); 204 after run 16's clock round | run 15, `make checks`; run 16 |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.741, insertion 1.705; s_axi_aclk +0.165 ns; two SRAMs 0.757 and 0.733 ns. Run 16's clock round (patch, not merged): skew 0.690, s_axi_aclk -0.030 ns, SRAMs 0.910 to 1.021 ns | run 15, `make checks`; run 16 |
+| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 30 checks (lock not applicable outside the project's folder; `--only lock` passes there) | run 15, `b40065a` |
 
 ## Status
 
@@ -56,9 +62,12 @@ Murphi models of the receive window, the constraints for both modes, the
 flow through detailed routing and GDS with the floorplan, grid, scan
 chains, clock trees and manufacturability rules set up by script, a timing
 ECO stage of four rounds on the routed database (`make eco`), sign-off
-(SIGNOFF PASS, run 14), the hand-off views (`make handoff`,
-`doc/handoff.rst`, `doc/integration.rst`) and the project's own checks
-(`make checks`, each seen to fail on its bad inputs by `make checks-fail`).
+from a clean checkout with `--release` (SIGNOFF PASS, run 15), the
+hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
+the abstract, the timing models, the pin order and the rules report
+committed under `views/` and compared by sign-off) and the project's own
+checks (`make checks`, each seen to fail on its bad inputs by
+`make checks-fail`, 32 of 32 cases on run 14's database).
 
 The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
@@ -68,16 +77,22 @@ this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
 kit's main deck runs on every sign-off (22 minutes, 0 violations).
 
-Open, each listed in `signoff/pending` with its figure (`make checks` on
-the run-14 database, where every other check passes):
+Open, each listed in `signoff/pending` with its figure (`make checks` in
+run 15, where every other check passes):
 
 - clock shapes on Metal2 and Metal3 above the leaf level (rules report, 166
   shapes). Global routing gives these nets Metal4 and Metal5; the shapes
-  are the detailed router's short jogs off its guides (run 13 record);
+  are mostly the detailed router's short jogs, 75 of the 125 farthest at
+  the via stacks of the TopMetal1 supply stripes, and the ECO's
+  incremental global route gives a rerouted clock net signal layers
+  (`runs/16_clock_round.rst`);
 - the clock-tree targets read with the corner-scaled SPEFs: the
   `s_axi_aclk` tree's mean arrival 0.165 ns after `clk`'s, the clock lead
   of `u_inject_ram` and `u_record_ram0` (0.757 and 0.733 ns against 0.8),
-  and `clk` skew 0.741 ns against 0.73 at the slow corner.
+  and `clk` skew 0.741 ns against 0.73 at the slow corner. Run 16's clock
+  round (`runs/16_clock_round.patch`, not merged) meets all of them with
+  sign-off slack met, but adds 38 clock shapes, so it is not in the
+  release.
 
 The routed base database still misses setup by 1.74 ns before the ECO, and
 the ECO needs four rounds. Run 13 tried a base flow with a wire model
@@ -89,10 +104,14 @@ their estimated length. The SRAM wrappers' read registers are not held in
 the channel that their macro faces, so some read-data nets detour round
 the macro (up to 955 um for 208 um); the ECO buffers them at the pin.
 
-The pin order has not been accepted by the lane block yet. `make signoff`
-has not been run from a clean checkout, and `make eco` has not run its
-four rounds end to end (the fourth round of run 14 was run by hand with
-the same commands).
+The pin order has been delivered (`views/batara_lct.pins.csv`) and has
+not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
+14's record: the command does not take `--record` with `--release`, and
+run 15's `record` check found its figures within the record's bars. The
+`make signoff` of run 15 ran at the release candidate after `make eco` at
+`62cd4eb` in the same checkout, the flow's inputs being equal (every stage
+digest equal); a first start with the flags on make's command line was
+stopped in synthesis, as `runs/15_release.rst` describes.
 
 ## Using the repository
 
@@ -107,8 +126,11 @@ it took 15.5 minutes on this machine without the mutants (commit
 `55981b5`); mutants and coverage add about 8 minutes at the command's
 default parallelism (measured at `-j 6`, `ece43ac`). `make final` builds the
 base GDS, `make eco` repairs timing on the routed database and builds the
-signed-off GDS (flow variant `eco`), and `make signoff` runs the whole
-sign-off on it, then `make handoff` and `make checks`. `make -C model` runs the Murphi models (Debian package
+signed-off GDS (flow variant `eco`), and `make signoff` writes the
+hand-off views (`make handoff`), runs the whole sign-off on the GDS and
+then `make checks`; a release passes `SIGNOFF_FLAGS="--release -j 12"` in
+the environment (run 15: 7 minutes of views, 1 h 14 min of sign-off, of
+which the `rtl` check took 74 minutes). `make -C model` runs the Murphi models (Debian package
 `rumur`). Everything is built under `build/`, which is not part of the
 repository.
 
