@@ -12,7 +12,7 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF := signoff run signoff/batara_lct.toml
 
-.PHONY: all synth floorplan global_place place cts route final eco signoff checks ci model FORCE
+.PHONY: all synth floorplan global_place place cts route final eco clock signoff checks ci model FORCE
 
 all: final
 
@@ -91,7 +91,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 # round reads the one before it and extracts it again, because a round times
 # its own new nets on estimates. Run 14 needed four, with -1.74, -0.01,
 # +0.04 and -0.22 ns (recovery, behind the reset's sg13g2_buf_1 stages)
-# before each. Fill and GDS follow as in the base variant.
+# before each. The clock stage (make clock) continues from the last round.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco1
 ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco2
 ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/eco3
@@ -115,7 +115,28 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 	$(call ECO_ROUND,eco2,$(ECO1_RESULTS))
 	$(call ECO_ROUND,eco3,$(ECO2_RESULTS))
 	$(call ECO_ROUND,eco,$(ECO3_RESULTS))
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	touch $@
+
+# Clock round on the timing ECO's database: flow variant clock
+# One more ECO round (eco.tcl through clock_round.tcl) that first sets the
+# clock targets of doc/floorplan.rst on the extracted tree: stages off the
+# register port's delay chain, a late SRAM clock leaf made a strong repeater
+# half way along its branch wire, and the earliest register moved off a
+# trunk net to a leaf net (clock_trim.tcl). Fill and GDS follow.
+CLOCK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/clock
+DIGEST_FILES_clock = $(STAMPS)/eco.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/clock_round.tcl \
+  flow/scripts/clock_trim.tcl flow/scripts/clock_layers.tcl flow/scripts/rules_report.tcl flow/scripts/rules_setup.tcl
+$(STAMPS)/clock.digest: $(STAMPS)/eco.done
+clock: $(STAMPS)/clock.done
+
+$(STAMPS)/clock.done: $(STAMPS)/clock.digest
+	rm -rf $(CLOCK_RESULTS)
+	$(ORFS) FLOW_VARIANT=clock ECO_SOURCE_DIR=$(ECO_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS) FLOW_VARIANT=clock ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_round.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=clock RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers run
+	$(ORFS) FLOW_VARIANT=clock do-finish do-gds
 	touch $@
 
 # Hand-off views, sign-off of the final database, then the project's own checks
@@ -127,7 +148,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 # and so every stage's digest. The command takes --release or --record, not
 # both; the record (runs/signoff.csv) is written by a run of its own.
 SIGNOFF_FLAGS ?=
-signoff: eco
+signoff: clock
 	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Continuous integration

@@ -278,6 +278,20 @@ so a chain of buffers at its root brings its mean arrival to the core's,
 because every path between the two clocks is timed as synchronous and an
 imbalance inside the block adds to the 150 ps allowed between the pins.
 
+The tree is built in the clock-tree stage on placement estimates. Once
+routed and extracted, three targets below were missed (runs 14 and 15):
+the register port's delay chain came 0.165 ns long, two SRAM clock pins
+behind 540 and 630 um of branch wire came 0.733 and 0.757 ns ahead, and one
+register hung on a trunk net beside its leaf buffers came 0.05 ns before
+the next. ``make clock`` mends them after the ECO rounds, on the extracted
+tree (``flow/scripts/clock_trim.tcl``, run inside one more ECO round by
+``flow/scripts/clock_round.tcl``): whole stages come off the end of the
+chain, a late SRAM leaf becomes a ``sg13g2_buf_16`` repeater half way along
+its branch wire, and a register that early moves to the nearest leaf net of
+its trunk. The stage then routes again the clock trunks that the rules
+report finds off Metal4 and Metal5 (``flow/scripts/clock_layers.tcl``,
+below).
+
 The chip's tree is balanced to this block's insertion delay, so the
 insertion delay is a hand-off figure. The targets below are judged on the
 arrival at the registers' clock pins, at the slow corner unless stated. The
@@ -334,7 +348,22 @@ when a rule is broken or cannot be judged.
 The layer range alone does not hold every trunk. On a routed trial of this
 floorplan 11 of 295 trunk nets left Metal4 for a few microns (33 shapes), for
 example a 9.7 um hop on Metal2 halfway down a Metal4 trunk, so the routed
-report does not yet read zero on the first rule. Padding (3,948 cells) and
+report does not yet read zero on the first rule. Two causes are known:
+
+* the incremental global route of the ECO rounds gives a rerouted clock
+  trunk guides on Metal2 and Metal3, whatever layer ranges are set; a whole
+  global route gives the same net Metal4 and Metal5. ``make clock``
+  therefore ends with ``flow/scripts/clock_layers.tcl``: the trunks that the
+  rules report finds lose their wires and are routed again by a whole
+  global route with Metal4 and Metal5 for every net, then by the detailed
+  router with the flow's ranges;
+* the detailed router still leaves those guides where a track is blocked,
+  most often as a Metal3 jog of about 3 um under a TopMetal1 stripe. By the
+  grid's geometry (rails 3.78 um apart, free Metal5 bands 1.68 um apart,
+  each rail stack landing in the band nearest its rail) the stacks of one
+  net or the other land in about four bands of nine, so a Metal5 trunk on
+  such a band meets a landing at every other stripe. Restricting the detailed router to Metal4 and Metal5 leaves
+  spacing misses at pins that it cannot mend (run 17). Padding (3,948 cells) and
 the reserved tracks (27,736 Metal5 shapes) read zero on the same database.
 
 The floorplan check, ``scripts/check_floorplan.py``, reads a placed database

@@ -3,7 +3,8 @@ Hand-off views
 
 Chip integration gets ``batara_lct`` as a hard block. ``make handoff`` writes
 its views from the final database (``6_final.odb`` of the flow variant
-``eco``, which ``make eco`` builds) into ``build/handoff``,
+``clock``, which ``make clock`` builds after the ECO rounds of ``make eco``)
+into ``build/handoff``,
 and ``make checks`` holds the block to the targets that the sign-off command
 does not measure. Every view is written by a script in ``flow/scripts`` from
 the database alone, so the views of one run always belong together.

@@ -26,6 +26,7 @@ STAGES = {
     "route": {"grt", "route"},
     "final": {"final"},
     "eco": {"grt", "route", "final"},
+    "clock": {"grt", "route", "final"},
 }
 
 # Steps named by the PRE_ and POST_ hooks
