@@ -358,7 +358,8 @@ report does not yet read zero on the first rule. Two causes are known:
   global route with Metal4 and Metal5 for every net, then by the detailed
   router with the flow's ranges;
 * the detailed router still leaves those guides where a track is blocked,
-  most often as a Metal3 jog of about 3 um under a TopMetal1 stripe. By the
+  most often as a Metal3 jog of about 3 um under a TopMetal1 stripe (44 of
+  the 76 shapes of run 17 lie within 1 um of one). By the
   grid's geometry (rails 3.78 um apart, free Metal5 bands 1.68 um apart,
   each rail stack landing in the band nearest its rail) the stacks of one
   net or the other land in about four bands of nine, so a Metal5 trunk on

@@ -259,38 +259,38 @@ What has been run
 -----------------
 
 ``make handoff`` and ``make checks`` ran on the signed-off database of run
-14 (``6_final.odb`` of the ECO variant after four rounds, flow of
-``0036b07``), with ``SIGNOFF_REPORT`` set to that run's sign-off report.
-Every view was written, including the early timing models and the three
-corner copies of the SPEF.
+17 (``6_final.odb`` of the clock variant, after the four ECO rounds and
+the clock stage, flow of ``8f791da``), within ``make signoff``, so that
+the bench check read that run's sign-off report. Every view was written,
+including the early timing models and the three corner copies of the
+SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 14's ``6_final.odb``
+     - result on run 17's ``6_final.odb`` (variant ``clock``)
    * - rules
-     - fails: 166 wire shapes of 41 clock nets above the leaf level lie on
+     - fails: 76 wire shapes of 29 clock nets above the leaf level lie on
        Metal2 or Metal3 away from their cells' pins; padding 0 and reserved
-       tracks 0, and all 566 clock trunks routed, so every rule is judged
+       tracks 0, and all 565 clock trunks routed, so every rule is judged
    * - scan_shift
      - passes, 8 chains, 1,438 shift cycles at 40 ns
    * - xprop_rtl, xprop_netlist
      - pass, 1,500 cycles and 1,478 beats each
    * - utilization
-     - passes, 51.73% starting and 57.95% placed utilization
+     - passes, 57.95% placed utilization
    * - clocks
-     - fails, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
-       less mean ``clk`` +0.165 ns at the slow corner (limit 0.10),
-       ``u_inject_ram`` and ``u_record_ram0`` clocked 0.757 and 0.733 ns
-       ahead (0.8 to 1.2), ``clk`` skew 0.741 ns (limit 0.73); mean
-       insertion 1.705 ns passes
+     - passes, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
+       less mean ``clk`` -0.030 ns at the slow corner and -0.011 ns at the
+       fast, SRAM clock pins 0.858 to 1.003 ns ahead, ``clk`` skew 0.567 ns,
+       mean insertion 1.705 ns
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 14's whole sign-off report
+     - passes with 2.000, 2.000 and 5 from run 17's whole sign-off report
    * - pins, pin_order, abstract, views, models
      - pass
    * - checks-fail
-     - all 30 cases failed with the expected reason
+     - all 32 cases failed with the expected reason
 
 The abstract and the timing models were then written again with their
 present scripts from run 10's routed base database (``6_final.odb`` of the

@@ -171,3 +171,21 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (router); sign-off DRC not run
      - 1.90 (design area with macros)
+   * - `17 <17_clock_stage.rst>`_
+     - ``843d13a`` RTL, ``8f791da`` (clock stage), empty build folder, 8 threads
+     - GDS after four ECO rounds and the clock stage; whole sign-off with ``--release``, SIGNOFF PASS, 31 checks
+     - +0.050 (sign-off); -1.74 before the ECO
+     - 0 (sign-off)
+     - 0.053 (sign-off)
+     - 0
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
+   * - `18 <18_landing_bands.rst>`_
+     - ``18_landing_bands.patch`` on ``970f824`` (not merged), 6 threads
+     - detailed routing of the base variant, and the clock layers step on a copy
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router); sign-off not run
+     - not read

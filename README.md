@@ -9,7 +9,7 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Release 1.0** is the commit that adds this paragraph, tagged `v1.0`. Run
+**Release 1.0** is commit `970f824`, tagged `v1.0`. Run
 15 (`runs/15_release.rst`) built it from RTL in a clean checkout: `make eco`
 at `62cd4eb`, then `SIGNOFF_FLAGS="--release -j 12" make signoff` at the
 release candidate `b40065a` in the same checkout (same flow inputs, so no
@@ -23,7 +23,24 @@ in `make checks`: the clock layers of the rules report and the clock-tree
 targets (below). The kit's extra DRC deck is not run on this block, and the
 pin order is delivered but not yet accepted by the lane block's owner.
 
-![placed cells of the release database](runs/15_release.png)
+**Release 1.1** is the commit that adds this paragraph, tagged `v1.1`. It
+adds to release 1.0 the clock stage, `make clock`, after the ECO rounds:
+the clock round of run 16, which meets every clock-tree target on the
+extracted tree, and a clock layers step that routes again, on
+Metal4 and Metal5, the clock trunks that the rules report finds off those
+layers. Run 17 (`runs/17_clock_stage.rst`) built it from RTL in an empty
+build folder with the flow's inputs of the release candidate `8f791da`
+(its `make signoff` found every stage digest equal and reran nothing; the
+release commit adds to it only this README, the run records, the record
+file, the list of open items and documentation),
+and `signoff run --release` gave **SIGNOFF PASS, 31 checks**:
+setup +0.050 ns, hold +0.053 ns, static IR drop 0.51% (6.1 mV). `make
+checks` passes every own check but the rules report's clock layers: 76
+shapes of 29 clock nets remain on Metal2 and Metal3 (166 in release 1.0). `runs/signoff.csv`
+was written again by `signoff run --record --only
+slack,placement,routing,power,constrained,exceptions` on the same database.
+
+![layout of the run-17 clock database](runs/17_clock_stage.png)
 
 ## Targets
 
@@ -37,19 +54,19 @@ pin order is delivered but not yet accepted by the lane block's owner.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.050 ns after four ECO rounds; -1.74 ns on the routed base before the ECO | run 15, `b40065a` (run 14 the same) |
-| hold, fast and slow corners | WNS >= 0 | +0.018 ns | run 15 |
-| slew, load, fanout | Liberty and SDC limits | met | run 15 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.050 ns after four ECO rounds and the clock stage; -1.74 ns on the routed base before the ECO | run 17, `8f791da` (runs 14 and 15 the same before the clock stage) |
+| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | run 17 |
+| slew, load, fanout | Liberty and SDC limits | met | run 17 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | 0.51% (6.1 mV, sign-off) | run 15 |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 15 |
-| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 15 |
-| coverage | 90% of lines and branches | 100% and 99.71% | run 15 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 15 |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 166 shapes on Metal2 and Metal3 (detailed-router jogs); 204 after run 16's clock round | run 15, `make checks`; run 16 |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.741, insertion 1.705; s_axi_aclk +0.165 ns; two SRAMs 0.757 and 0.733 ns. Run 16's clock round (patch, not merged): skew 0.690, s_axi_aclk -0.030 ns, SRAMs 0.910 to 1.021 ns | run 15, `make checks`; run 16 |
-| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 30 checks (lock not applicable outside the project's folder; `--only lock` passes there) | run 15, `b40065a` |
+| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | run 17 |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 17 |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 17 |
+| coverage | 90% of lines and branches | 100% and 99.71% | run 17 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 17 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 76 shapes of 29 nets on Metal2 and Metal3 (detailed-router departures from Metal4 and Metal5 guides; 166 in release 1.0) | run 17, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.567, mean insertion 1.705; s_axi_aclk -0.030 ns (fast -0.011); SRAMs 0.858 to 1.003 ns ahead | run 17, `make checks` |
+| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks | run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
 
@@ -61,13 +78,15 @@ surviving mutants are proven equivalent by `scripts/mutant_proofs.sh`), the
 Murphi models of the receive window, the constraints for both modes, the
 flow through detailed routing and GDS with the floorplan, grid, scan
 chains, clock trees and manufacturability rules set up by script, a timing
-ECO stage of four rounds on the routed database (`make eco`), sign-off
-from a clean checkout with `--release` (SIGNOFF PASS, run 15), the
+ECO stage of four rounds on the routed database (`make eco`), a clock
+stage (`make clock`) that meets every clock-tree target on the extracted
+tree, sign-off with `--release` from an empty build folder (SIGNOFF PASS,
+run 15 for release 1.0; run 17 for main, SIGNOFF PASS, 31 checks), the
 hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
 the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
-`make checks-fail`, 32 of 32 cases on run 14's database).
+`make checks-fail`, 32 of 32 cases on run 17's database).
 
 The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
@@ -77,22 +96,19 @@ this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
 kit's main deck runs on every sign-off (22 minutes, 0 violations).
 
-Open, each listed in `signoff/pending` with its figure (`make checks` in
-run 15, where every other check passes):
+Open, listed in `signoff/pending` with its figure (`make checks` in run 17,
+where every other check passes):
 
-- clock shapes on Metal2 and Metal3 above the leaf level (rules report, 166
-  shapes). Global routing gives these nets Metal4 and Metal5; the shapes
-  are mostly the detailed router's short jogs, 75 of the 125 farthest at
-  the via stacks of the TopMetal1 supply stripes, and the ECO's
-  incremental global route gives a rerouted clock net signal layers
-  (`runs/16_clock_round.rst`);
-- the clock-tree targets read with the corner-scaled SPEFs: the
-  `s_axi_aclk` tree's mean arrival 0.165 ns after `clk`'s, the clock lead
-  of `u_inject_ram` and `u_record_ram0` (0.757 and 0.733 ns against 0.8),
-  and `clk` skew 0.741 ns against 0.73 at the slow corner. Run 16's clock
-  round (`runs/16_clock_round.patch`, not merged) meets all of them with
-  sign-off slack met, but adds 38 clock shapes, so it is not in the
-  release.
+- clock shapes on Metal2 and Metal3 above the leaf level (rules report, 76
+  shapes of 29 nets). The ECO rounds' incremental global route gives a
+  rerouted clock trunk signal layers whatever ranges are set; `make clock`
+  now routes such trunks again by a whole global route on Metal4 and
+  Metal5, which took 204 shapes to 76. What remains are the detailed
+  router's departures from those guides, 44 of them within 1 um of a
+  TopMetal1 stripe, where the grid's rail stacks land on Metal5. Trial run
+  18 (`runs/18_landing_bands.patch`, not merged) lands every stack in one
+  band of nine and takes about a third of the shapes off the routed base;
+  it has not been through the ECO, the clock stage or sign-off.
 
 The routed base database still misses setup by 1.74 ns before the ECO, and
 the ECO needs four rounds. Run 13 tried a base flow with a wire model
@@ -106,12 +122,10 @@ the macro (up to 955 um for 208 um); the ECO buffers them at the pin.
 
 The pin order has been delivered (`views/batara_lct.pins.csv`) and has
 not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
-14's record: the command does not take `--record` with `--release`, and
-run 15's `record` check found its figures within the record's bars. The
-`make signoff` of run 15 ran at the release candidate after `make eco` at
-`62cd4eb` in the same checkout, the flow's inputs being equal (every stage
-digest equal); a first start with the flags on make's command line was
-stopped in synthesis, as `runs/15_release.rst` describes.
+17's record, written by a `--record --only` run of its own, since the
+command does not take `--record` with `--release`; the checks that it
+left out (bench, size) give figures that the clock stage does not move,
+and they are run 14's.
 
 ## Using the repository
 
@@ -125,12 +139,14 @@ database, and the floorplan check. From a fresh clone with an empty `HOME`
 it took 15.5 minutes on this machine without the mutants (commit
 `55981b5`); mutants and coverage add about 8 minutes at the command's
 default parallelism (measured at `-j 6`, `ece43ac`). `make final` builds the
-base GDS, `make eco` repairs timing on the routed database and builds the
-signed-off GDS (flow variant `eco`), and `make signoff` writes the
-hand-off views (`make handoff`), runs the whole sign-off on the GDS and
-then `make checks`; a release passes `SIGNOFF_FLAGS="--release -j 12"` in
-the environment (run 15: 7 minutes of views, 1 h 14 min of sign-off, of
-which the `rtl` check took 74 minutes). `make -C model` runs the Murphi models (Debian package
+base GDS, `make eco` repairs timing on the routed database in four rounds,
+`make clock` trims the clock tree on the extracted database, routes the
+stray clock trunks again and builds the signed-off GDS (flow variant
+`clock`), and `make signoff` writes the hand-off views (`make handoff`),
+runs the whole sign-off on the GDS and then `make checks`; a release
+passes `SIGNOFF_FLAGS="--release -j 10"` in the environment. In run 17,
+on a new machine, the base flow took 37 minutes, the ECO rounds 59, the
+clock stage 28 and the sign-off 30 minutes (all but a minute of it the `rtl` check). `make -C model` runs the Murphi models (Debian package
 `rumur`). Everything is built under `build/`, which is not part of the
 repository.
 
