@@ -16,8 +16,8 @@ vias are not moved.
 
 The trial ran in a worktree of its own at 6 threads, through ``make route``
 and then ``flow/scripts/clock_layers.tcl`` (as committed at ``8f791da``) on
-a copy of the routed base database. It was not taken through the ECO
-rounds, the clock stage or sign-off.
+a copy of the routed base database. It was not taken through the clock
+stage or sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,33 @@ lie at stripes, and the Metal2 hops of about 11 um away from any stripe
 layers step come from different forms of the step, so they are not a like
 comparison.
 
-Not run on this grid: the ECO rounds, the clock stage, static IR drop,
+The ECO rounds were then started on the trial's routed base (``make eco``
+of ``970f824`` in the worktree, 6 threads) while the other work went on,
+and stopped when the session's time ran out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round entry (extracted, sign-off's scaling), setup / hold
+     - run 17
+     - run 18
+   * - eco1
+     - -1.74 / -0.09 ns, then 703 cells changed
+     - -2.11 / -0.10 ns, then 762 cells changed
+   * - eco2
+     - -0.01 / +0.02 ns, then 140 cells changed
+     - -0.72 / -0.02 ns, then 159 cells changed
+   * - eco3
+     - +0.04 / +0.02 ns
+     - -0.52 / +0.04 ns; stopped in this round
+
+The trial's placement is not run 17's (the global router routed 63,782
+nets against 63,859, after repair on a different grid, at another thread
+count), so the worse entries are not the grid's alone; but the trial gives
+no sign that the common bands help timing, and it would need its own
+closure before it could replace the grid.
+
+Not run on this grid: the clock stage, static IR drop,
 DRC and LVS, and the rest of sign-off. A Metal4 jog of up to 7.56 um in
 each stack adds resistance between a rail and its landing; its effect on
 the IR drop was not measured.

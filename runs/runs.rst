@@ -182,8 +182,8 @@ figures before the clock tree use ideal clocks.
      - 1.90 (design area with macros)
    * - `18 <18_landing_bands.rst>`_
      - ``18_landing_bands.patch`` on ``970f824`` (not merged), 6 threads
-     - detailed routing of the base variant, and the clock layers step on a copy
-     - not read
+     - detailed routing of the base variant, the clock layers step on a copy, and ECO rounds 1 and 2 (stopped in round 3)
+     - -2.11 before the ECO (extracted); -0.52 before round 3
      - not read
      - not read
      - 0

@@ -81,7 +81,7 @@ chains, clock trees and manufacturability rules set up by script, a timing
 ECO stage of four rounds on the routed database (`make eco`), a clock
 stage (`make clock`) that meets every clock-tree target on the extracted
 tree, sign-off with `--release` from an empty build folder (SIGNOFF PASS,
-run 15 for release 1.0; run 17 for main, SIGNOFF PASS, 31 checks), the
+run 15 for release 1.0; run 17 for release 1.1, 31 checks), the
 hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
 the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
@@ -94,7 +94,8 @@ The kit's extra DRC deck is not run on this block. Its latch-up rules
 (LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
 this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
-kit's main deck runs on every sign-off (22 minutes, 0 violations).
+kit's main deck runs on every sign-off (16 minutes in run 17, 0
+violations).
 
 Open, listed in `signoff/pending` with its figure (`make checks` in run 17,
 where every other check passes):
@@ -107,8 +108,10 @@ where every other check passes):
   router's departures from those guides, 44 of them within 1 um of a
   TopMetal1 stripe, where the grid's rail stacks land on Metal5. Trial run
   18 (`runs/18_landing_bands.patch`, not merged) lands every stack in one
-  band of nine and takes about a third of the shapes off the routed base;
-  it has not been through the ECO, the clock stage or sign-off.
+  band of nine and takes about a third of the shapes off the routed base,
+  but its first three ECO rounds entered at -2.11, -0.72 and -0.52 ns
+  setup (run 17: -1.74, -0.01 and +0.04 ns), and it has not been through
+  the clock stage or sign-off.
 
 The routed base database still misses setup by 1.74 ns before the ECO, and
 the ECO needs four rounds. Run 13 tried a base flow with a wire model
@@ -135,10 +138,10 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/batara_lct.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement, `signoff --early` on the placed
-database, and the floorplan check. From a fresh clone with an empty `HOME`
-it took 15.5 minutes on this machine without the mutants (commit
-`55981b5`); mutants and coverage add about 8 minutes at the command's
-default parallelism (measured at `-j 6`, `ece43ac`). `make final` builds the
+database, and the floorplan check. `.ci/run` in a fresh clone with an
+empty `HOME`, mutants and coverage included, took 17 minutes at `a07fba2`
+on the machine of run 17 (15.5 minutes without the mutants at `55981b5`
+on an earlier machine). `make final` builds the
 base GDS, `make eco` repairs timing on the routed database in four rounds,
 `make clock` trims the clock tree on the extracted database, routes the
 stray clock trunks again and builds the signed-off GDS (flow variant
