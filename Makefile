@@ -122,10 +122,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 # clock targets of doc/floorplan.rst on the extracted tree: stages off the
 # register port's delay chain, a late SRAM clock leaf made a strong repeater
 # half way along its branch wire, and the earliest register moved off a
-# trunk net to a leaf net (clock_trim.tcl). Fill and GDS follow.
+# trunk net to a leaf net (clock_trim.tcl). Then the clock layers step
+# routes again, on Metal4 and Metal5, the clock trunks that the rules report
+# finds off those layers, in routing passes of a session each
+# (clock_layers.tcl, clock_keepouts.tcl), and a last session places the
+# fill. GDS follows.
+# The number of passes is not part of the stage digest: after changing it,
+# remove $(STAMPS)/clock.digest.
 CLOCK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/clock
+CLOCK_LAYERS_PASSES := 1 2 3 4 5
 DIGEST_FILES_clock = $(STAMPS)/eco.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/clock_round.tcl \
-  flow/scripts/clock_trim.tcl flow/scripts/clock_layers.tcl flow/scripts/rules_report.tcl flow/scripts/rules_setup.tcl
+  flow/scripts/clock_trim.tcl flow/scripts/clock_layers.tcl flow/scripts/clock_keepouts.tcl flow/scripts/rules_report.tcl flow/scripts/rules_setup.tcl
 $(STAMPS)/clock.digest: $(STAMPS)/eco.done
 clock: $(STAMPS)/clock.done
 
@@ -135,7 +142,12 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) FLOW_VARIANT=clock ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_round.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS) FLOW_VARIANT=clock RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers run
+	for pass in $(CLOCK_LAYERS_PASSES); do \
+	  $(ORFS) FLOW_VARIANT=clock CLOCK_LAYERS_PASS=$$pass CLOCK_LAYERS_LAST=0 \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers_$$pass run || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=clock CLOCK_LAYERS_PASS=0 CLOCK_LAYERS_LAST=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers_finish run
 	$(ORFS) FLOW_VARIANT=clock do-finish do-gds
 	touch $@
 

@@ -151,6 +151,8 @@ foreach net $clock_nets {
 set routed 0
 set clock_violations 0
 set clock_detail {}
+# The offending shapes, as {net layer xlo ylo xhi yhi}, for clock_layers.tcl
+set clock_wrong_shapes {}
 set gcell_grid [$block getGCellGrid]
 set reach [expr {$gcell_grid == "NULL" ? 0 : [lindex [$gcell_grid getGridX] 1] - [lindex [$gcell_grid getGridX] 0]}]
 foreach net $trunks {
@@ -177,6 +179,7 @@ foreach net $trunks {
     }
     if {!$near_pin} {
       incr wrong
+      lappend clock_wrong_shapes [list [$net getName] [$layer getName] $xlo $ylo $xhi $yhi]
     }
   }
   if {$wrong > 0} {
