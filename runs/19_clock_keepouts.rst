@@ -1,0 +1,111 @@
+Run 19: clock layers in passes, behind keep-outs
+================================================
+
+Run 17 left 76 wire shapes of 29 clock trunks on Metal2 and Metal3 (the
+rules report's first rule). This run finds where they come from and adds
+passes to the clock layers step of ``make clock`` that take them to 0.
+Flow inputs: ``e4c6db8``; 8 threads; the base and ECO variants of run 17
+in the same build folder (their stage digests did not change), so only
+``make clock`` ran.
+
+Cause
+-----
+
+One shape was read in the run-17 clock database with every shape of every
+net within 8 um of it (``clknet_8_191__leaf_clk_regs`` at x 2227.6 to
+2231.1 um, y 726.6 um). The trunk runs east on Metal5 on the track at
+y = 726.6 um; under the VDD TopMetal1 stripe at x 2227.6 to 2231.6 um the
+rail's via stack lands on Metal5 with a TopVia1 pad of 4.0 by 1.26 um
+(y 725.55 to 726.81 um), which covers that track and the two below it. The
+detailed router leaves the Metal5 track at x 2227.6 um, drops through
+Metal4 to Metal3, passes under the pad (3.56 um of Metal3) and comes back
+up. The global router's cells are 7.2 um square and see the pad as a small
+part of a cell's Metal5 capacity, so the guide keeps the trunk on Metal5
+across the stripe. The Metal5 track above the pad (y 727.44 um) holds no
+wire there, so a Metal4 jog to it was possible in principle (not checked
+against every rule); the router took the Metal3 detour. In the router's
+source the cost of leaving a guide is added only while it follows guides
+(``initMazeCost_guide_helper``), so a detour off the guide's layers is
+not forbidden, only priced; which iteration made each detour was not
+traced.
+
+So the detours have one shape: the router takes Metal3 or Metal2 wherever a
+short way on those layers is cheaper to it than a jog on Metal4 and
+Metal5. Routing obstructions where it went down leave it the jog.
+
+Change
+------
+
+``flow/scripts/clock_layers.tcl`` now runs as passes of a session each
+(``CLOCK_LAYERS_PASSES := 1 2 3 4 5`` in the Makefile) and a last session
+that removes the keep-outs and places the fill:
+
+* pass 1 is run 17's step: the wires of the trunks that the rules report
+  names are destroyed, a whole global route on Metal4 and Metal5 routes
+  them, and the detailed router routes them with the flow's ranges;
+* each later pass reads the offending shapes from the rules report
+  (``rules_report.tcl`` now keeps them in ``clock_wrong_shapes``; the
+  report's text is unchanged) and ``flow/scripts/clock_keepouts.tcl``
+  puts a routing obstruction one wire wide on every free Metal2 and Metal3
+  track in a window round each shape (1 um past its ends, 3 um to either
+  side); from pass 3 each net's shapes also open one window over all of
+  them, 5 um wider on every side. A track is free where no wire or via
+  comes within 0.215 um across it or 0.4 um along it, and no grid shape,
+  macro or obstruction within 0.6 um; nothing comes within 1.5 um of a
+  cell of a net being routed again, whose pins stay open. Then the trunks
+  are routed again as in pass 1;
+* the detailed router reads obstructions only when it first starts in a
+  session (``TritonRoute::initDesign`` updates nets, not blockages, in a
+  session that has routed before: a first trial with all passes in one
+  session gave 76 shapes at every pass), hence a session a pass;
+* a pass whose detailed route ends with a violation (counted in its
+  ``5_clock_layers_drc_N.rpt``) is not written, and the passes after it do
+  nothing, so the database keeps the last clean pass;
+* the last session removes every obstruction that carries the property
+  ``clock_layers_keepout``, places the fill and writes
+  ``rules_clock_layers_after.rpt``.
+
+The count of violations in the router's report is the step's own check. On
+a report with violations (run 17's ``5_clock_layers_drc_first.rpt``) it
+counts 16, as ``grep -c 'violation type'`` does, and on an empty report 0.
+
+Trials
+------
+
+On a copy of the run-17 clock database (76 shapes), passes 2 to 4 in the
+flow variant ``cltest3``:
+
+* pass 2 with a clearance across the track of 0.15 um ended with one
+  Metal2 spacing violation between an obstruction and an off-track pin
+  jog of ``net1341`` 0.18 um away (the spacing is 0.21 um); the check
+  stopped the pass. With 0.215 um: 1,158 keep-outs, 76 shapes to 27 of 6
+  nets, detailed route clean;
+* passes 3 and 4 (shape windows only): 27 to 23 of 2 nets, then 14 of one
+  net. That net, ``clknet_2_1_0_clk_regs``, a trunk of the tree's
+  wide-spacing rule (``CTS_NDR_1``) in the channel north of
+  ``u_record_ram0``, where Metal4 is crowded by the wrapper's data nets,
+  went from one detour to the next one beside the last window. The net
+  windows from pass 3 on are for it.
+
+Results
+-------
+
+``make clock`` at ``e4c6db8`` ran 52 minutes (28 in run 17): the clock
+round 13, the passes 7, 8, 12, 7 and 1 minutes, the last session 1, fill
+and GDS 4::
+
+    clock_layers: pass 1, 204 shapes of 43 clock nets off Metal4 and Metal5 before
+    clock_layers: pass 1, 76 shapes of 29 clock nets off Metal4 and Metal5 after
+    clock_layers: pass 2, 1158 keep-outs added
+    clock_layers: pass 2, 27 shapes of 6 clock nets off Metal4 and Metal5 after
+    clock_layers: pass 3, 1200 keep-outs added
+    clock_layers: pass 3, 4 shapes of 1 clock nets off Metal4 and Metal5 after
+    clock_layers: pass 4, 37 keep-outs added
+    clock_layers: pass 4, 0 shapes of 0 clock nets off Metal4 and Metal5 after
+    clock_layers: pass 5, 0 shapes of 0 clock nets off Metal4 and Metal5 before
+    clock_layers: 2395 keep-outs removed
+    clock_layers: 0 shapes of 0 clock nets off Metal4 and Metal5 after
+
+Every pass's detailed route ended with 0 violations.
+
+.. image:: 19_clock_keepouts.png
