@@ -347,25 +347,32 @@ when a rule is broken or cannot be judged.
 
 The layer range alone does not hold every trunk. On a routed trial of this
 floorplan 11 of 295 trunk nets left Metal4 for a few microns (33 shapes), for
-example a 9.7 um hop on Metal2 halfway down a Metal4 trunk, so the routed
-report does not yet read zero on the first rule. Two causes are known:
+example a 9.7 um hop on Metal2 halfway down a Metal4 trunk. Two causes were
+found, and ``make clock`` ends with a clock layers step
+(``flow/scripts/clock_layers.tcl``) that mends both:
 
 * the incremental global route of the ECO rounds gives a rerouted clock
   trunk guides on Metal2 and Metal3, whatever layer ranges are set; a whole
-  global route gives the same net Metal4 and Metal5. ``make clock``
-  therefore ends with ``flow/scripts/clock_layers.tcl``: the trunks that the
-  rules report finds lose their wires and are routed again by a whole
-  global route with Metal4 and Metal5 for every net, then by the detailed
-  router with the flow's ranges;
-* the detailed router still leaves those guides where a track is blocked,
-  most often as a Metal3 jog of about 3 um under a TopMetal1 stripe (44 of
-  the 76 shapes of run 17 lie within 1 um of one). By the
-  grid's geometry (rails 3.78 um apart, free Metal5 bands 1.68 um apart,
-  each rail stack landing in the band nearest its rail) the stacks of one
-  net or the other land in about four bands of nine, so a Metal5 trunk on
-  such a band meets a landing at every other stripe. Restricting the detailed router to Metal4 and Metal5 leaves
-  spacing misses at pins that it cannot mend (run 17). Padding (3,948 cells) and
-the reserved tracks (27,736 Metal5 shapes) read zero on the same database.
+  global route gives the same net Metal4 and Metal5. The step's first pass
+  takes the wires off the trunks that the rules report finds and routes
+  them again by a whole global route with Metal4 and Metal5 for every net,
+  then by the detailed router with the flow's ranges (run 17: 204 shapes
+  to 76);
+* the detailed router still leaves those guides where a short way on
+  Metal3 or Metal2 is cheaper to it, most often a Metal3 jog of about 3 um
+  under a TopMetal1 stripe, where a rail stack's TopVia1 pad (4.0 by 1.26
+  um) covers the trunk's Metal5 track. Restricting the detailed router to
+  Metal4 and Metal5 leaves spacing misses at pins that it cannot mend (run
+  17). Each later pass, in a session of its own, puts routing obstructions
+  on the free Metal2 and Metal3 tracks round the shapes that the pass
+  before left (``flow/scripts/clock_keepouts.tcl``) and routes those trunks
+  again; the obstructions are removed before the fill. Run 19: 76 shapes
+  to 27, 4 and 0, every pass routed clean.
+
+The rules report on the signed-off database of run 19 reads 0 on all three
+rules: 565 clock trunks, all routed; 10,283 cells with six or more signal
+pins checked for padding; 69,054 Metal5 shapes checked against the 870
+reserved tracks.
 
 The floorplan check, ``scripts/check_floorplan.py``, reads a placed database
 and holds it to ``floorplan.json`` of the same run and to the targets above:

@@ -259,21 +259,21 @@ What has been run
 -----------------
 
 ``make handoff`` and ``make checks`` ran on the signed-off database of run
-17 (``6_final.odb`` of the clock variant, after the four ECO rounds and
-the clock stage, flow of ``8f791da``), within ``make signoff``, so that
-the bench check read that run's sign-off report. Every view was written,
-including the early timing models and the three corner copies of the
-SPEF.
+19 (``6_final.odb`` of the clock variant, after the four ECO rounds and
+the clock stage with its clock layers passes, flow of ``e4c6db8``), within
+``make signoff`` at ``168176d``, so that the bench check read that run's
+sign-off report. Every view was written, including the early timing
+models and the three corner copies of the SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 17's ``6_final.odb`` (variant ``clock``)
+     - result on run 19's ``6_final.odb`` (variant ``clock``)
    * - rules
-     - fails: 76 wire shapes of 29 clock nets above the leaf level lie on
-       Metal2 or Metal3 away from their cells' pins; padding 0 and reserved
-       tracks 0, and all 565 clock trunks routed, so every rule is judged
+     - passes: clock 0, padding 0, reserved tracks 0; all 565 clock trunks
+       routed, so every rule is judged (run 17: 76 clock shapes of 29
+       nets)
    * - scan_shift
      - passes, 8 chains, 1,438 shift cycles at 40 ns
    * - xprop_rtl, xprop_netlist
@@ -282,11 +282,11 @@ SPEF.
      - passes, 57.95% placed utilization
    * - clocks
      - passes, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
-       less mean ``clk`` -0.030 ns at the slow corner and -0.011 ns at the
-       fast, SRAM clock pins 0.858 to 1.003 ns ahead, ``clk`` skew 0.567 ns,
-       mean insertion 1.705 ns
+       less mean ``clk`` -0.027 ns at the slow corner and -0.008 ns at the
+       fast, SRAM clock pins 0.858 to 0.999 ns ahead, ``clk`` skew 0.569 ns,
+       mean insertion 1.706 ns
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 17's whole sign-off report
+     - passes with 2.000, 2.000 and 5 from run 19's whole sign-off report
    * - pins, pin_order, abstract, views, models
      - pass
    * - checks-fail

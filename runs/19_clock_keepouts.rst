@@ -108,4 +108,82 @@ and GDS 4::
 
 Every pass's detailed route ended with 0 violations.
 
+
+Clock targets on the extracted tree (``make check-clocks``, scaled SPEFs),
+against run 17: ``clk`` skew 0.569 ns (0.567), mean insertion 1.706 ns
+(1.705), mean ``s_axi_aclk`` less mean ``clk`` -0.027 ns slow and -0.008
+ns fast (-0.030 and -0.011), SRAM clock leads 0.858 to 0.999 ns at the
+slow corner (0.858 to 1.003). The passes moved the clock timing by a few
+picoseconds.
+
+Views and sign-off
+------------------
+
+``make handoff`` wrote the views again from this database: the abstract
+and the pin order are equal to the committed ones; the rules report (clock
+0) and the six timing models (a few picoseconds) changed and were
+committed at ``168176d`` with ``signoff/pending`` emptied. Then
+``SIGNOFF_FLAGS="--release -j 7" make signoff`` at ``168176d``, beside
+another run of 8 threads, found every stage digest equal, reran nothing
+and took 35 minutes (``rtl`` 1,692 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  crossings    4 of 4 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  grid         7 of 7 items passed, 186 s
+    PASS  antenna      1 of 1 items passed, 186 s
+    PASS  placement    3 of 3 items passed, 236 s
+    PASS  bench        16 of 16 items passed, 349 s
+    PASS  parasitics   3 of 3 items passed, 352 s
+    PASS  electrical   19 of 19 items passed, 353 s
+    PASS  slack        36 of 36 items passed, 360 s
+    PASS  corners      12 of 12 items passed, 360 s
+    PASS  coverage     3 of 3 items passed, 457 s
+    PASS  routing      6 of 6 items passed, 481 s
+    PASS  exceptions   3 of 3 items passed, 491 s
+    PASS  constrained  19 of 19 items passed, 491 s
+    PASS  clocks       16 of 16 items passed, 492 s
+    PASS  sdc          21 of 21 items passed, 492 s
+    PASS  macros       15 of 15 items passed, 495 s
+    PASS  power        4 of 4 items passed, 567 s
+    PASS  ir           2 of 2 items passed, 683 s
+    PASS  gatesim      24 of 24 items passed, 774 s
+    PASS  lvs          12 of 12 items passed, 818 s
+    PASS  drc          3 of 3 items passed, 883 s
+    PASS  mutants      2 of 2 items passed, 938 s
+    PASS  rtl          6 of 6 items passed, 1692 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_tx_words_per_cycle=2 bench_rx_words_per_cycle=2 bench_grant_to_tx_cycles=5 synth_cells=1.0344e+05 die_area_um2=3.4245e+06 core_area_um2=3.2854e+06 cell_area_um2=1.1961e+06 wire_length_um=4.3964e+06 power_mw=130.83 period_ns=7.2727 setup_slack_ns=0.049467 hold_slack_ns=0.05323 timed_endpoints=45898 exceptions=7 excepted_endpoints=24 max_delays_ns=7.2727
+    SIGNOFF PASS batara_lct: 31 passed; not applicable: frozen, levels, faults
+
+Setup +0.049 ns, hold +0.053 ns, static IR drop 0.51% (6.09 mV), power
+130.8 mW, DRC 0 in the kit's main deck (the extra deck not run, as the
+note says for a release of over 10,000 cells). ``make checks``, run after
+the command, passed every check::
+
+    PASS rules: clock 0, padding 0, tracks 0 violations
+    PASS scan shift, 8 chains, 1438 cycles at 40 ns
+    PASS xprop: 1500 cycles, 1478 beats with 6 frame starts, 14 responses, no unknown control output  (RTL and netlist)
+    PASS utilization, clocks, bench, pins, pin-order, abstract, views, models
+
+``make checks-fail`` on this database: 32 of 32 cases failed as
+expected. The record, ``runs/signoff.csv``, was written again by
+``signoff run signoff/batara_lct.toml --record --only
+slack,placement,routing,power,constrained,exceptions -j 4 --out
+build/signoff_record`` on the same database: setup 0.049467 ns, hold
+0.05323 ns, power 130.825 mW, wire 4,396,440 um.
+
+The build folder held run 17's base and ECO variants, so this run's
+``make signoff`` rebuilt only the clock stage and the views, not the whole
+flow from RTL as run 17 did; the stage digests of synthesis to the ECO are
+run 17's, figure for figure.
+
 .. image:: 19_clock_keepouts.png

@@ -189,3 +189,21 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (router); sign-off not run
      - not read
+   * - `19 <19_clock_keepouts.rst>`_
+     - ``843d13a`` RTL, ``e4c6db8`` (clock layers passes) and ``168176d`` (release candidate), run 17's base and ECO databases, 8 threads
+     - GDS after the clock stage with five clock layers passes; whole sign-off with ``--release``, SIGNOFF PASS, 31 checks
+     - +0.049 (sign-off); -1.74 before the ECO
+     - 0 (sign-off)
+     - 0.053 (sign-off)
+     - 0
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
+   * - `20 <20_grt_repair.rst>`_
+     - ``20_grt_repair.patch`` on ``e4c6db8`` (not merged), 6 and 8 threads
+     - detailed routing of the base variant with repair at global route; ECO rounds
+     - -0.35 before the ECO (extracted)
+     - -6.63 (extracted)
+     - -0.04 (extracted)
+     - 0
+     - 0 (router); sign-off not run
+     - not read

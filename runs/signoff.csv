@@ -7,11 +7,11 @@ batara_lct,core_area_um2,3.28539e+06
 batara_lct,die_area_um2,3.4245e+06
 batara_lct,excepted_endpoints,24
 batara_lct,exceptions,7
-batara_lct,hold_slack_ns,0.053279
+batara_lct,hold_slack_ns,0.05323
 batara_lct,max_delays_ns,7.2727
 batara_lct,period_ns,7.2727
-batara_lct,power_mw,130.824
-batara_lct,setup_slack_ns,0.050262
+batara_lct,power_mw,130.825
+batara_lct,setup_slack_ns,0.049467
 batara_lct,synth_cells,103439
 batara_lct,timed_endpoints,45898
-batara_lct,wire_length_um,4.39631e+06
+batara_lct,wire_length_um,4.39644e+06

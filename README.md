@@ -9,38 +9,30 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Release 1.0** is commit `970f824`, tagged `v1.0`. Run
-15 (`runs/15_release.rst`) built it from RTL in a clean checkout: `make eco`
-at `62cd4eb`, then `SIGNOFF_FLAGS="--release -j 12" make signoff` at the
-release candidate `b40065a` in the same checkout (same flow inputs, so no
-stage ran again), which wrote the hand-off views and gave **SIGNOFF PASS**
-for `batara_lct` with `signoff run --release`, 30 checks. The release
-commit adds to `b40065a` only this README, the run records and a comment in
-the Makefile. The four ECO rounds read the same figures as run 14's, and the
-views built equal run 14's byte for byte. Setup slack is +0.050 ns at the
-slow corner and hold +0.018 ns. Two of the project's own targets stay open
-in `make checks`: the clock layers of the rules report and the clock-tree
-targets (below). The kit's extra DRC deck is not run on this block, and the
-pin order is delivered but not yet accepted by the lane block's owner.
+**Release 1.2** is the commit that adds this paragraph, tagged `v1.2`. It
+meets the last open target, the rules report's clock layers: the clock
+layers step of `make clock` now routes the clock trunks again in passes of
+a session each, and from the second pass on behind routing obstructions on
+the free Metal2 and Metal3 tracks where the detailed router took them off
+Metal4 and Metal5 (`flow/scripts/clock_keepouts.tcl`, removed before fill).
+Run 19 (`runs/19_clock_keepouts.rst`) took the clock shapes from 204 to 76,
+27, 4 and 0 in four passes, each routed clean. `make signoff` at the
+release candidate `168176d` rebuilt the clock stage and the views on run
+17's base and ECO databases (their stage digests unchanged), and
+`signoff run --release` gave **SIGNOFF PASS, 31 checks**: setup +0.049 ns,
+hold +0.053 ns, static IR drop 0.51% (6.1 mV). `make checks` passed every
+check (rules: clock 0, padding 0, tracks 0) and `signoff/pending` is empty.
+`runs/signoff.csv` was written again by a `--record --only` run on the
+same database. The release commit adds to `168176d` only this README, the
+run records and documentation.
 
-**Release 1.1** is the commit that adds this paragraph, tagged `v1.1`. It
-adds to release 1.0 the clock stage, `make clock`, after the ECO rounds:
-the clock round of run 16, which meets every clock-tree target on the
-extracted tree, and a clock layers step that routes again, on
-Metal4 and Metal5, the clock trunks that the rules report finds off those
-layers. Run 17 (`runs/17_clock_stage.rst`) built it from RTL in an empty
-build folder with the flow's inputs of the release candidate `8f791da`
-(its `make signoff` found every stage digest equal and reran nothing; the
-release commit adds to it only this README, the run records, the record
-file, the list of open items and documentation),
-and `signoff run --release` gave **SIGNOFF PASS, 31 checks**:
-setup +0.050 ns, hold +0.053 ns, static IR drop 0.51% (6.1 mV). `make
-checks` passes every own check but the rules report's clock layers: 76
-shapes of 29 clock nets remain on Metal2 and Metal3 (166 in release 1.0). `runs/signoff.csv`
-was written again by `signoff run --record --only
-slack,placement,routing,power,constrained,exceptions` on the same database.
+Release 1.1 (`a07fba2`, `v1.1`, run 17) added the clock stage and met the
+clock-tree targets, with 76 clock shapes left; release 1.0 (`970f824`,
+`v1.0`, run 15) was the first SIGNOFF PASS, built from RTL in a clean
+checkout. The kit's extra DRC deck is not run on this block (below), and
+the pin order is delivered but not yet accepted by the lane block's owner.
 
-![layout of the run-17 clock database](runs/17_clock_stage.png)
+![layout of the run-19 clock database](runs/19_clock_keepouts.png)
 
 ## Targets
 
@@ -54,19 +46,19 @@ slack,placement,routing,power,constrained,exceptions` on the same database.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.050 ns after four ECO rounds and the clock stage; -1.74 ns on the routed base before the ECO | run 17, `8f791da` (runs 14 and 15 the same before the clock stage) |
-| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | run 17 |
-| slew, load, fanout | Liberty and SDC limits | met | run 17 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.049 ns after four ECO rounds and the clock stage; -1.74 ns on the routed base before the ECO | run 19, `168176d` (run 17: +0.050) |
+| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | run 19 |
+| slew, load, fanout | Liberty and SDC limits | met | run 19 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | run 17 |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 17 |
-| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 17 |
-| coverage | 90% of lines and branches | 100% and 99.71% | run 17 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 17 |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 76 shapes of 29 nets on Metal2 and Metal3 (detailed-router departures from Metal4 and Metal5 guides; 166 in release 1.0) | run 17, `make checks` |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.567, mean insertion 1.705; s_axi_aclk -0.030 ns (fast -0.011); SRAMs 0.858 to 1.003 ns ahead | run 17, `make checks` |
-| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks | run 17, `8f791da`; release 1.0: run 15, `b40065a` |
+| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | run 19 |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 19 |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 19 |
+| coverage | 90% of lines and branches | 100% and 99.71% | run 19 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 19 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 19, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.569, mean insertion 1.706; s_axi_aclk -0.027 ns (fast -0.008); SRAMs 0.858 to 0.999 ns ahead | run 19, `make checks` |
+| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks | run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
 
@@ -80,13 +72,15 @@ flow through detailed routing and GDS with the floorplan, grid, scan
 chains, clock trees and manufacturability rules set up by script, a timing
 ECO stage of four rounds on the routed database (`make eco`), a clock
 stage (`make clock`) that meets every clock-tree target on the extracted
-tree, sign-off with `--release` from an empty build folder (SIGNOFF PASS,
-run 15 for release 1.0; run 17 for release 1.1, 31 checks), the
+tree and keeps every clock trunk on Metal4 and Metal5, sign-off with
+`--release` (SIGNOFF PASS: run 15 for release 1.0 and run 17 for release
+1.1, each from an empty build folder; run 19 for release 1.2, 31 checks),
+the
 hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
 the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
-`make checks-fail`, 32 of 32 cases on run 17's database).
+`make checks-fail`, 32 of 32 cases on run 19's database).
 
 The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
@@ -94,38 +88,28 @@ The kit's extra DRC deck is not run on this block. Its latch-up rules
 (LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
 this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
-kit's main deck runs on every sign-off (16 minutes in run 17, 0
+kit's main deck runs on every sign-off (15 minutes in run 19, 0
 violations).
 
-Open, listed in `signoff/pending` with its figure (`make checks` in run 17,
-where every other check passes):
+`signoff/pending` is empty: every check of the command passes, and so does
+every own check in `make checks` (run 19).
 
-- clock shapes on Metal2 and Metal3 above the leaf level (rules report, 76
-  shapes of 29 nets). The ECO rounds' incremental global route gives a
-  rerouted clock trunk signal layers whatever ranges are set; `make clock`
-  now routes such trunks again by a whole global route on Metal4 and
-  Metal5, which took 204 shapes to 76. What remains are the detailed
-  router's departures from those guides, 44 of them within 1 um of a
-  TopMetal1 stripe, where the grid's rail stacks land on Metal5. Trial run
-  18 (`runs/18_landing_bands.patch`, not merged) lands every stack in one
-  band of nine and takes about a third of the shapes off the routed base,
-  but its first three ECO rounds entered at -2.11, -0.72 and -0.52 ns
-  setup (run 17: -1.74, -0.01 and +0.04 ns), and it has not been through
-  the clock stage or sign-off.
-
-The routed base database still misses setup by 1.74 ns before the ECO, and
-the ECO needs four rounds. Run 13 tried a base flow with a wire model
-fitted to the extraction, a designed reset tree and a rebuilt SRAM clock
-tree (`runs/13_base_flow.patch`, not merged): it halves the negative slack
-and balances the SRAM clocks at global route, but reads -1.89 ns after
-routing, because long nets behind weak drivers are routed up to twice
-their estimated length. The SRAM wrappers' read registers are not held in
-the channel that their macro faces, so some read-data nets detour round
-the macro (up to 955 um for 208 um); the ECO buffers them at the pin.
+Open, not a target of the specification: the routed base database misses
+setup by 1.74 ns before the ECO, and the ECO needs four rounds. Run 13
+tried a wire model fitted to the extraction, a designed reset tree and a
+rebuilt SRAM clock tree (`runs/13_base_flow.patch`, not merged) and read
+-1.89 ns after routing, because long nets behind weak drivers are routed
+up to twice their estimated length. Run 20 (`runs/20_grt_repair.rst`)
+turns on the flow's repair at global route, which sees those detours, and
+reads -0.35 ns on the routed base (TNS -6.63 ns against -126.76); its
+change (`runs/20_grt_repair.patch`) is not in this release. The SRAM wrappers'
+read registers are not held in the channel that their macro faces, so
+some read-data nets detour round the macro (up to 955 um for 208 um); the
+ECO buffers them at the pin.
 
 The pin order has been delivered (`views/batara_lct.pins.csv`) and has
 not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
-17's record, written by a `--record --only` run of its own, since the
+19's record, written by a `--record --only` run of its own, since the
 command does not take `--record` with `--release`; the checks that it
 left out (bench, size) give figures that the clock stage does not move,
 and they are run 14's.
@@ -148,8 +132,9 @@ stray clock trunks again and builds the signed-off GDS (flow variant
 `clock`), and `make signoff` writes the hand-off views (`make handoff`),
 runs the whole sign-off on the GDS and then `make checks`; a release
 passes `SIGNOFF_FLAGS="--release -j 10"` in the environment. In run 17,
-on a new machine, the base flow took 37 minutes, the ECO rounds 59, the
-clock stage 28 and the sign-off 30 minutes (all but a minute of it the `rtl` check). `make -C model` runs the Murphi models (Debian package
+on a new machine, the base flow took 37 minutes, the ECO rounds 59 and
+the sign-off 30 minutes (all but a minute of it the `rtl` check); in run
+19 the clock stage, with its five clock layers passes, took 52 minutes. `make -C model` runs the Murphi models (Debian package
 `rumur`). Everything is built under `build/`, which is not part of the
 repository.
 
