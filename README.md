@@ -123,9 +123,9 @@ The test command, which CI runs, is
 It runs `signoff run signoff/batara_lct.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement, `signoff --early` on the placed
 database, and the floorplan check. `.ci/run` in a fresh clone with an
-empty `HOME`, mutants and coverage included, took 17 minutes at `a07fba2`
-on the machine of run 17 (15.5 minutes without the mutants at `55981b5`
-on an earlier machine). `make final` builds the
+empty `HOME`, mutants and coverage included, took 20 minutes at `03bd79a`
+beside a flow run of 8 threads (17 minutes at `a07fba2` on the machine of
+run 17). `make final` builds the
 base GDS, `make eco` repairs timing on the routed database in four rounds,
 `make clock` trims the clock tree on the extracted database, routes the
 stray clock trunks again and builds the signed-off GDS (flow variant
