@@ -78,3 +78,49 @@ endpoint are 0.55 ns apart, and the total negative slack is 6.63 ns
 instead of 126.76 ns. The injector's paths, the worst in run 13, are now
 15th and below. The platform's estimate is still optimistic by 0.2 to 0.5
 ns on every one of the twenty; the wire model itself was not changed.
+
+Whole flow from the routed base
+-------------------------------
+
+The change was then committed on its own (``runs/20_grt_repair.patch``,
+on ``e4c6db8``) and built in a second checkout with a build folder of its
+own, at the pinned 8 threads, from the working build's synthesis to clock
+tree results (equal inputs; their stage digests were written again for the
+second checkout's paths, since the digests hold absolute paths). ``make
+route`` gave the trial's figures exactly (global route 5.4 min, detailed
+route 23.9 min, 0 violations; ECO round 1 entry -0.35 / -0.04 / -6.63 ns).
+Then ``make clock``, every figure extracted with sign-off's scaling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry to
+     - runs 17 and 19 (setup / hold, ns)
+     - this run (setup / hold, ns)
+   * - ECO round 1
+     - -1.74 / -0.09
+     - -0.35 / -0.04
+   * - ECO round 2
+     - -0.01 / +0.02
+     - -0.02 / +0.02
+   * - ECO round 3
+     - +0.04 / +0.02
+     - +0.08 / +0.03
+   * - ECO round 4
+     - -0.22 / +0.02
+     - -0.04 / +0.03
+   * - clock round
+     - +0.05 / +0.02
+     - +0.08 / +0.02
+
+The clock layers passes read 147 shapes of 37 nets before, then 61, 12,
+12 (one net), 3 and 0 after passes 1 to 5, each routed clean; 2,487
+keep-outs were removed before the fill. The fifth and last pass was the
+one that reached 0, so this database had no pass to spare.
+
+Not done: ``make handoff``, sign-off and ``make checks`` on this database
+were not run, so none of its figures above is sign-off's, and the change
+is not in release 1.2. The fourth ECO round is still run although the
+third one entered at +0.08 ns.
+
+.. image:: 20_grt_repair.png

@@ -200,8 +200,8 @@ figures before the clock tree use ideal clocks.
      - 1.90 (design area with macros)
    * - `20 <20_grt_repair.rst>`_
      - ``20_grt_repair.patch`` on ``e4c6db8`` (not merged), 6 and 8 threads
-     - detailed routing of the base variant with repair at global route; ECO rounds
-     - -0.35 before the ECO (extracted)
+     - base with repair at global route, four ECO rounds and the clock stage to GDS; no sign-off
+     - -0.35 before the ECO, +0.08 before the clock round (extracted)
      - -6.63 (extracted)
      - -0.04 (extracted)
      - 0

@@ -101,8 +101,11 @@ rebuilt SRAM clock tree (`runs/13_base_flow.patch`, not merged) and read
 -1.89 ns after routing, because long nets behind weak drivers are routed
 up to twice their estimated length. Run 20 (`runs/20_grt_repair.rst`)
 turns on the flow's repair at global route, which sees those detours, and
-reads -0.35 ns on the routed base (TNS -6.63 ns against -126.76); its
-change (`runs/20_grt_repair.patch`) is not in this release. The SRAM wrappers'
+reads -0.35 ns on the routed base (TNS -6.63 ns against -126.76); built
+on through the ECO rounds and the clock stage to GDS, it entered the clock
+round at +0.08 ns and its clock layers passes reached 0 shapes, but it has
+not been through the views, sign-off or `make checks`, so its change
+(`runs/20_grt_repair.patch`) is not in this release. The SRAM wrappers'
 read registers are not held in the channel that their macro faces, so
 some read-data nets detour round the macro (up to 955 um for 208 um); the
 ECO buffers them at the pin.
