@@ -87,7 +87,7 @@ on ``e4c6db8``) and built in a second checkout with a build folder of its
 own, at the pinned 8 threads, from the working build's synthesis to clock
 tree results (equal inputs; their stage digests were written again for the
 second checkout's paths, since the digests hold absolute paths). ``make
-route`` gave the trial's figures exactly (global route 5.4 min, detailed
+route`` gave the trial's ECO entry figures exactly (global route 5.4 min, detailed
 route 23.9 min, 0 violations; ECO round 1 entry -0.35 / -0.04 / -6.63 ns).
 Then ``make clock``, every figure extracted with sign-off's scaling:
 
