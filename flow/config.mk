@@ -105,12 +105,14 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/route_setup.tcl
 
-# No timing repair at global route. Its wire estimate reads setup worse
-# than extraction does, so repair there adds buffers that the routed design
-# does not need, often across the macros where only Metal5 is free. The
-# last misses are repaired by ECO on the routed database with extracted
-# parasitics (make eco).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, load, setup and hold repair at global route, with the global
+# router's parasitics. Without it the placement-stage repair never sees the
+# long nets that global routing detours round the macros, and the routed
+# base read -1.74 ns setup at sign-off's extraction (runs 14 to 17); with
+# it, -0.35 ns (run 20: 143 buffers for slew and load, 28 for setup, 20 for
+# hold, detailed route clean). The last misses are repaired by ECO on the
+# routed database with extracted parasitics (make eco).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Decap cells break the Metal1 rules, so fill is plain filler.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
