@@ -189,7 +189,7 @@ include flow/handoff.mk
 # and fails when it cannot run.
 CHECKS_DIR ?= $(CURDIR)/build/checks
 SIGNOFF_REPORT ?= build/signoff/batara_lct/report.json
-CHECKS := rules scan_shift xprop_rtl xprop_netlist utilization clocks bench pins pin_order abstract views models
+CHECKS := rules scan_shift xprop_rtl xprop_netlist utilization clocks bench pins pin_order abstract views models sram_nets
 check_log = >$(CHECKS_DIR)/$(1).log 2>&1; status=$$?; tail -1 $(CHECKS_DIR)/$(1).log; exit $$status
 
 checks: $(addprefix check-,$(CHECKS))
@@ -236,6 +236,11 @@ check-pin_order: $(HANDOFF_DIR)/batara_lct.pins.csv | $(CHECKS_DIR)
 
 check-models: handoff-lib $(handoff_spef) | $(CHECKS_DIR)
 	python3 scripts/targets.py models --odb $(HANDOFF_ODB) --dir $(HANDOFF_DIR) $(call check_log,models)
+
+# SRAM port nets routed no longer than 1.5 times their half-perimeter
+# (doc/floorplan.rst, SRAM interface registers)
+check-sram_nets: $(HANDOFF_ODB) | $(CHECKS_DIR)
+	ODB=$< LIMIT=1.5 CSV=$(CHECKS_DIR)/sram_nets.csv $(HANDOFF_OPENROAD) scripts/sram_nets.tcl $(call check_log,sram_nets)
 
 # Each own check on its bad inputs from tests/cases, which it must fail
 checks-fail: $(HANDOFF_ODB) handoff-lef handoff-lib handoff-netlist handoff-sdc $(handoff_spef) | $(CHECKS_DIR)

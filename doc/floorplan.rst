@@ -136,6 +136,27 @@ The record wrappers sit at the top of the datapath, under row 4's pins. The
 gaps are larger than the sums because macro edges are put on row
 boundaries.
 
+SRAM nets
+---------
+
+A macro's read data go straight into flip-flops of its wrapper, and its
+address, data in, masks and enables come straight from flip-flops, so these
+registers belong in the channel or band that the macro's pins face. We hold
+every net on a macro data, address or control pin to a routed length of at
+most 1.5 times its pins' half-perimeter, or one routing cell (7.2 um) where
+that is longer. ``make check-sram_nets`` measures it on the signed-off
+database with ``scripts/sram_nets.tcl``, from each net's detailed-route
+length.
+
+The target is not met yet. On run 20's clock database, 53 of the 1,483
+nets are over it, 44 of them data-in nets of ``u_log_data_ram``. Its write
+data registers stand in the datapath under ``u_record_ram1``, about 320 um
+south of the macro's pins across channel B, and their nets go round the
+west end of ``u_record_ram1`` (``A_DIN[27]``: 4.6 times its half-perimeter).
+Channel B east has five whole rows between the halos, which do not hold the
+whole log data wrapper (run 12), so only its interface registers can go
+there.
+
 Pins
 ----
 

@@ -1,10 +1,18 @@
-# Global-route length of SRAM port nets and other memory wrapper nets against their half-perimeter
-# Usage: ODB=5_1_grt.odb [CSV=file] openroad -no_init -exit scripts/sram_nets.tcl
+# Route length of SRAM port nets and other memory wrapper nets against their half-perimeter
+# Usage: ODB=5_1_grt.odb|6_final.odb [CSV=file] [LIMIT=ratio] openroad -no_init -exit scripts/sram_nets.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {![grt::have_routes]} {
-  error "sram_nets: $::env(ODB) has no global routes"
+
+# A routed database is measured on its wires, any other on its guides
+if {[grt::have_detailed_route $block]} {
+  set route detailed
+  set tool drt
+} elseif {[grt::have_routes]} {
+  set route global
+  set tool grt
+} else {
+  error "sram_nets: $::env(ODB) has no routes"
 }
 
 # Half-perimeters under one routing cell read as one cell, because the
@@ -60,24 +68,24 @@ foreach inst [$block getInsts] {
 }
 
 # Router length and pin half-perimeter of each net
-# One call a net, each writing the file again (grt: NAME LENGTH PINS),
+# One call a net, each writing the file again (TOOL: NAME LENGTH PINS),
 # because the tool's messages stop after 1,000 nets and its list form reads
 # the names as patterns.
 proc measure {nets} {
-  global block dbu gcell
+  global block dbu gcell route tool
   set length_file [file tempfile length_path]
   close $length_file
   set rows {}
   dict for {name pin} $nets {
-    report_wire_length -net $name -global_route -file $length_path
+    report_wire_length -net $name -${route}_route -file $length_path
     set handle [open $length_path]
     set length ""
     foreach line [split [read $handle] "\n"] {
-      regexp {^grt: \S+ ([0-9.]+) \d+} $line -> length
+      regexp "^${tool}: \\S+ (\[0-9.\]+) \\d+" $line -> length
     }
     close $handle
     if {$length == ""} {
-      error "sram_nets: no global-route length for $name"
+      error "sram_nets: no $route route length for $name"
     }
     set net [$block findNet $name]
     set xs {}
@@ -107,7 +115,7 @@ proc measure {nets} {
 }
 
 proc summary {label rows} {
-  global detour_ratio
+  global detour_ratio route
   set over 0
   set total_length 0.0
   set total_hpwl 0.0
@@ -119,8 +127,8 @@ proc summary {label rows} {
     set total_length [expr {$total_length + $length}]
     set total_hpwl [expr {$total_hpwl + $hpwl}]
   }
-  puts [format "sram_nets: %s: %d nets, global route %.0f um against %.0f um of half-perimeter, %d over %.1fx" \
-    $label [llength $rows] $total_length $total_hpwl $over $detour_ratio]
+  puts [format "sram_nets: %s: %d nets, %s route %.0f um against %.0f um of half-perimeter, %d over %.1fx" \
+    $label [llength $rows] $route $total_length $total_hpwl $over $detour_ratio]
 }
 
 set port_rows [measure $port_nets]
@@ -129,7 +137,7 @@ summary "SRAM port nets" $port_rows
 summary "other wrapper nets" $wrapper_rows
 
 # Worst SRAM port nets by ratio
-puts [format "%-44s %-36s %5s %9s %9s %6s" net "SRAM pin" pins "HPWL um" "GR um" ratio]
+puts [format "%-44s %-36s %5s %9s %9s %6s" net "SRAM pin" pins "HPWL um" "route um" ratio]
 foreach row [lrange [lsort -real -decreasing -index 5 $port_rows] 0 9] {
   lassign $row name pin pins hpwl length ratio
   puts [format "%-44s %-36s %5d %9.1f %9.1f %6.2f" $name $pin $pins $hpwl $length $ratio]
@@ -137,7 +145,7 @@ foreach row [lrange [lsort -real -decreasing -index 5 $port_rows] 0 9] {
 
 if {[info exists ::env(CSV)]} {
   set handle [open $::env(CSV) w]
-  puts $handle "kind,net,pin,pins,hpwl_um,grt_um,ratio"
+  puts $handle "kind,net,pin,pins,hpwl_um,route_um,ratio"
   foreach kind {port wrapper} {
     foreach row [set ${kind}_rows] {
       lassign $row name pin pins hpwl length ratio
@@ -145,4 +153,27 @@ if {[info exists ::env(CSV)]} {
     }
   }
   close $handle
+}
+
+# Detour target on the SRAM port nets
+if {[info exists ::env(LIMIT)]} {
+  set over {}
+  foreach row $port_rows {
+    if {[lindex $row 5] > $::env(LIMIT)} {
+      lappend over $row
+    }
+  }
+  set macros [dict create]
+  foreach row $over {
+    dict incr macros [lindex [split [lindex $row 1] /] 0]
+  }
+  set worst [lindex [lsort -real -decreasing -index 5 $port_rows] 0]
+  set result [format "%d of %d SRAM port nets %s-routed over %sx their half-perimeter, worst %.2fx (%s)" \
+    [llength $over] [llength $port_rows] $route $::env(LIMIT) [lindex $worst 5] [lindex $worst 1]]
+  if {[llength $over] > 0} {
+    puts "by macro: $macros"
+    puts "FAIL sram_nets: $result"
+    exit 1
+  }
+  puts "PASS sram_nets: $result"
 }

@@ -178,6 +178,10 @@ derived scan_chain_broken "$netlist" "$work/scan_chain_broken.v" &&
   run_case scan_chain_broken "^FAIL chain [0-9]+: after [0-9]+ flip-flops" \
     python3 scripts/scan_shift_sim.py --netlist "$work/scan_chain_broken.v" --work "$work/scan_chain_broken"
 
+# SRAM net detours on a database without routes
+run_case sram_nets_unrouted "has no routes" \
+  env ODB="$floorplan/../2_floorplan.odb" LIMIT=1.5 openroad -no_init -no_splash -threads 1 -exit scripts/sram_nets.tcl
+
 # Four-state simulation of the netlist and of the RTL
 sed -f "$cases/xprop_tx_valid_open.sed" "$netlist" >"$work/xprop_tx_valid_open.v"
 derived xprop_tx_valid_open "$netlist" "$work/xprop_tx_valid_open.v" &&
