@@ -118,9 +118,80 @@ The clock layers passes read 147 shapes of 37 nets before, then 61, 12,
 keep-outs were removed before the fill. The fifth and last pass was the
 one that reached 0, so this database had no pass to spare.
 
-Not done: ``make handoff``, sign-off and ``make checks`` on this database
-were not run, so none of its figures above is sign-off's, and the change
-is not in release 1.2. The fourth ECO round is still run although the
-third one entered at +0.08 ns.
+The change is not in release 1.2, since sign-off had not been run on this
+database when the release was made.
+
+Views and sign-off
+------------------
+
+The change was then merged (``78815dc``) and the second checkout moved to
+it, with every stage digest that the clock stage reads unchanged.
+``make handoff`` wrote the views again: the abstract and the pin order are
+equal to release 1.2's; the six timing models and the rules report's cell
+counts changed (clock 0, padding 0, tracks 0), and were committed at
+``998439d``. ``SIGNOFF_FLAGS="--release -j 6" make signoff`` at
+``998439d``, beside a flow run of 8 threads, reran nothing in the flow and
+took 38 minutes. The second checkout has no locked limits beside it, so
+``lock`` was not applicable there::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  placement    3 of 3 items passed, 109 s
+    PASS  crossings    4 of 4 items passed, 132 s
+    PASS  antenna      1 of 1 items passed, 133 s
+    PASS  bench        16 of 16 items passed, 137 s
+    PASS  grid         7 of 7 items passed, 176 s
+    PASS  parasitics   3 of 3 items passed, 207 s
+    PASS  electrical   19 of 19 items passed, 208 s
+    PASS  slack        36 of 36 items passed, 212 s
+    PASS  corners      12 of 12 items passed, 213 s
+    PASS  exceptions   3 of 3 items passed, 360 s
+    PASS  clocks       16 of 16 items passed, 360 s
+    PASS  constrained  19 of 19 items passed, 360 s
+    PASS  sdc          21 of 21 items passed, 361 s
+    PASS  equiv        6 of 6 items passed, 377 s
+    PASS  routing      6 of 6 items passed, 440 s
+    PASS  power        4 of 4 items passed, 541 s
+    PASS  coverage     3 of 3 items passed, 574 s
+    PASS  drc          3 of 3 items passed, 787 s
+    PASS  macros       15 of 15 items passed, 815 s
+    PASS  gatesim      24 of 24 items passed, 839 s
+    PASS  ir           2 of 2 items passed, 878 s
+    PASS  lvs          12 of 12 items passed, 937 s
+    PASS  mutants      2 of 2 items passed, 992 s
+    PASS  rtl          6 of 6 items passed, 1854 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    PASS rules: clock 0, padding 0, tracks 0 violations, report /var/cache/batara/wt_b/build/checks/rules.rpt
+    PASS scan shift, 8 chains, 1438 cycles at 40 ns
+    PASS xprop: 1500 cycles, 1478 beats with 6 frame starts, 14 responses, no unknown control output
+    PASS xprop: 1500 cycles, 1478 beats with 6 frame starts, 14 responses, no unknown control output
+    PASS utilization
+    PASS clocks
+    figures: ... cell_area_um2=1.1968e+06 wire_length_um=4.3926e+06 power_mw=130.89 period_ns=7.2727 setup_slack_ns=0.077383 hold_slack_ns=0.053037 timed_endpoints=45898
+    SIGNOFF PASS batara_lct: 30 passed; not applicable: lock, frozen, levels, faults
+
+Setup +0.077 ns (+0.049 in release 1.2), hold +0.053 ns, static IR drop
+0.51% on VSS (6.11 mV) and 0.46% on VDD, power 130.9 mW, DRC 0 in the
+kit's main deck. ``make checks`` passed every check of ``998439d``: rules
+clock 0, padding 0, tracks 0; scan shift through 8 chains; both four-state
+simulations; the clock targets at ``clk`` skew 0.674 ns, mean insertion
+1.710 ns, ``s_axi_aclk`` less ``clk`` -0.031 ns slow and -0.011 ns fast,
+SRAM leads 0.913 to 1.008 ns at the slow corner.
+
+Every ECO round found work under its margins: round 3 entered with setup
+and hold met (+0.08 and +0.03 ns) but 22 slew, 99 load and one hold
+endpoint inside the flow's margins, and mended 16 cells, which left the
+fourth round -0.04 ns of setup to mend.
+
+The SRAM net target (``make check-sram_nets``, added afterwards) reads 53
+of 1,483 SRAM port nets over 1.5 times their half-perimeter on this
+database, worst 4.61 times.
 
 .. image:: 20_grt_repair.png

@@ -199,11 +199,11 @@ figures before the clock tree use ideal clocks.
      - 0 (main deck; extra deck not run)
      - 1.90 (design area with macros)
    * - `20 <20_grt_repair.rst>`_
-     - ``20_grt_repair.patch`` on ``e4c6db8`` (not merged), 6 and 8 threads
-     - base with repair at global route, four ECO rounds and the clock stage to GDS; no sign-off
-     - -0.35 before the ECO, +0.08 before the clock round (extracted)
-     - -6.63 (extracted)
-     - -0.04 (extracted)
+     - ``20_grt_repair.patch`` on ``e4c6db8``, merged as ``78815dc``; views ``998439d``; 6 and 8 threads
+     - base with repair at global route, four ECO rounds and the clock stage to GDS; whole sign-off with ``--release``, SIGNOFF PASS, 30 checks (lock not applicable)
+     - +0.077 (sign-off); -0.35 before the ECO (extracted)
+     - 0 (sign-off); -6.63 before the ECO
+     - 0.053 (sign-off)
      - 0
-     - 0 (router); sign-off not run
-     - not read
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
