@@ -153,9 +153,15 @@ nets are over it, 44 of them data-in nets of ``u_log_data_ram``. Its write
 data registers stand in the datapath under ``u_record_ram1``, about 320 um
 south of the macro's pins across channel B, and their nets go round the
 west end of ``u_record_ram1`` (``A_DIN[27]``: 4.6 times its half-perimeter).
-Channel B east has five whole rows between the halos, which do not hold the
-whole log data wrapper (run 12), so only its interface registers can go
-there.
+Channel B east has five whole rows between the halos, which hold neither
+the whole log data wrapper (run 12) nor its interface registers with their
+ties and tree buffers (run 22, where they overflowed global routing by
+2,651 over ``u_log_data_ram`` and ``u_record_ram1``). Run 22 held the
+other seven macros' interface registers in regions in front of their pins,
+which took 26% off the SRAM port nets' wire and 0.5 to 1.35 ns onto their
+read paths at global route, but it was judged at global route only and is
+not in the flow. About 40% of the SRAM port nets are tie nets on mask and
+unused data-in pins, which also count against the target.
 
 Pins
 ----

@@ -207,3 +207,12 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (main deck; extra deck not run)
      - 1.90 (design area with macros)
+   * - `22 <22_sram_iface_regions.rst>`_
+     - ``22_sram_iface_regions.patch`` on ``998439d`` (not merged), 6 threads
+     - global route, with the SRAM interface flip-flops held in regions in front of their macros' pins
+     - 0.00 (global route)
+     - 0.00
+     - 0.051
+     - 0
+     - not run
+     - 1.90 (design area at global route)
