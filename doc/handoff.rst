@@ -247,31 +247,31 @@ command.
        corner SPEF: setup, hold and clock insertion in both, the latest
        clock-to-output in the late model and the earliest in the early one
 
-``make checks-fail`` runs ``tests/own_checks_fail.sh``, which gives each check
-its bad inputs from ``tests/cases`` (a closed abstract, a pin under an
+``make checks-fail`` runs ``tests/own_checks_fail.sh``, which gives each
+check its bad inputs from ``tests/cases`` (a closed abstract, a pin under an
 obstruction, a stale bench report, a broken scan chain, an undriven
 ``tx_valid``, a removed track obstruction, an early model that holds the
-latest clock-to-output and so on), 30 cases in all. A case counts only when
-the check fails with the expected reason. The script lists each case and
-fails if any check passes.
+latest clock-to-output, a database without routes and so on), 33 cases in
+all. A case counts only when the check fails with the expected reason. The
+script lists each case and fails if any check passes.
 
 What has been run
 -----------------
 
-``make handoff`` and ``make checks`` ran on the signed-off database of run
-19 (``6_final.odb`` of the clock variant, after the four ECO rounds and
-the clock stage with its clock layers passes, flow of ``e4c6db8``), within
-``make signoff`` at ``168176d``, so that the bench check read that run's
-sign-off report. Every view was written, including the early timing
-models and the three corner copies of the SPEF.
+The checks below ran on run 21's database (``6_final.odb`` of the clock
+variant, after the four ECO rounds and the clock stage, flow of
+``78815dc`` built in a fresh clone), within ``make signoff`` at
+``48f977e``, so that the bench check read that run's sign-off report.
+Every view was written, including the early timing models and the three
+corner copies of the SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 19's ``6_final.odb`` (variant ``clock``)
+     - result on run 21's ``6_final.odb`` (variant ``clock``)
    * - rules
-     - passes: clock 0, padding 0, reserved tracks 0; all 565 clock trunks
+     - passes: clock 0, padding 0, reserved tracks 0; all 564 clock trunks
        routed, so every rule is judged (run 17: 76 clock shapes of 29
        nets)
    * - scan_shift
@@ -279,18 +279,22 @@ models and the three corner copies of the SPEF.
    * - xprop_rtl, xprop_netlist
      - pass, 1,500 cycles and 1,478 beats each
    * - utilization
-     - passes, 57.95% placed utilization
+     - passes, 57.98% placed utilization
    * - clocks
      - passes, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
-       less mean ``clk`` -0.027 ns at the slow corner and -0.008 ns at the
-       fast, SRAM clock pins 0.858 to 0.999 ns ahead, ``clk`` skew 0.569 ns,
-       mean insertion 1.706 ns
+       less mean ``clk`` -0.031 ns at the slow corner and -0.011 ns at the
+       fast, SRAM clock pins 0.913 to 1.008 ns ahead, ``clk`` skew 0.674 ns,
+       mean insertion 1.710 ns
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 19's whole sign-off report
+     - passes with 2.000, 2.000 and 5 from run 21's whole sign-off report
    * - pins, pin_order, abstract, views, models
      - pass
+   * - sram_nets
+     - fails: 53 of 1,483 SRAM port nets routed over 1.5 times their
+       half-perimeter, worst 4.61 times (``u_log_data_ram`` ``A_DIN[27]``),
+       listed in ``signoff/pending``
    * - checks-fail
-     - all 32 cases failed with the expected reason
+     - all 33 cases failed with the expected reason
 
 The abstract and the timing models were then written again with their
 present scripts from run 10's routed base database (``6_final.odb`` of the

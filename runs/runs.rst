@@ -207,6 +207,15 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (main deck; extra deck not run)
      - 1.90 (design area with macros)
+   * - `21 <21_clean_checkout.rst>`_
+     - ``78815dc`` (flow) and ``48f977e`` (sign-off), fresh clone, empty build folder, 8 threads
+     - RTL to GDS with four ECO rounds and the clock stage; whole sign-off with ``--release``, SIGNOFF PASS, 31 checks
+     - +0.077 (sign-off); -0.35 before the ECO (extracted)
+     - 0 (sign-off); -6.63 before the ECO
+     - 0.053 (sign-off)
+     - 0
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
    * - `22 <22_sram_iface_regions.rst>`_
      - ``22_sram_iface_regions.patch`` on ``998439d`` (not merged), 6 threads
      - global route, with the SRAM interface flip-flops held in regions in front of their macros' pins

@@ -9,30 +9,30 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Release 1.2** is the commit that adds this paragraph, tagged `v1.2`. It
-meets the last open target, the rules report's clock layers: the clock
-layers step of `make clock` now routes the clock trunks again in passes of
-a session each, and from the second pass on behind routing obstructions on
-the free Metal2 and Metal3 tracks where the detailed router took them off
-Metal4 and Metal5 (`flow/scripts/clock_keepouts.tcl`, removed before fill).
-Run 19 (`runs/19_clock_keepouts.rst`) took the clock shapes from 204 to 76,
-27, 4 and 0 in four passes, each routed clean. `make signoff` at the
-release candidate `168176d` rebuilt the clock stage and the views on run
-17's base and ECO databases (their stage digests unchanged), and
-`signoff run --release` gave **SIGNOFF PASS, 31 checks**: setup +0.049 ns,
-hold +0.053 ns, static IR drop 0.51% (6.1 mV). `make checks` passed every
-check (rules: clock 0, padding 0, tracks 0) and `signoff/pending` is empty.
-`runs/signoff.csv` was written again by a `--record --only` run on the
-same database. The release commit adds to `168176d` only this README, the
-run records and documentation.
+**Release 1.3** is the commit that adds this paragraph, tagged `v1.3`. It
+takes the flow's repair at global route into the base flow (run 20), so
+that the routed base reads -0.35 ns setup at sign-off's extraction instead
+of -1.74 ns, and it is the first release whose `make signoff` ran from a
+clean checkout since release 1.1. Run 21 (`runs/21_clean_checkout.rst`)
+cloned the repository into an empty build folder and built the flow from
+RTL to the clock stage's GDS at `78815dc`; `make signoff` then ran in the
+same checkout at `48f977e`, which adds only views, checks and records, and
+found every stage digest equal. `signoff run --release` gave **SIGNOFF
+PASS, 31 checks**: setup +0.077 ns, hold +0.053 ns, static IR drop 0.51%
+(6.1 mV). `make checks` passed every check but one: the SRAM net target
+(`make check-sram_nets`, new in this release) finds 53 of 1,483 SRAM port
+nets routed over 1.5 times their half-perimeter, and stands in
+`signoff/pending`.
 
+Release 1.2 (`03bd79a`, `v1.2`, run 19) kept every clock trunk on Metal4
+and Metal5 with the clock layers passes of `make clock`.
 Release 1.1 (`a07fba2`, `v1.1`, run 17) added the clock stage and met the
 clock-tree targets, with 76 clock shapes left; release 1.0 (`970f824`,
 `v1.0`, run 15) was the first SIGNOFF PASS, built from RTL in a clean
 checkout. The kit's extra DRC deck is not run on this block (below), and
 the pin order is delivered but not yet accepted by the lane block's owner.
 
-![layout of the run-19 clock database](runs/19_clock_keepouts.png)
+![layout of the run-21 clock database](runs/21_clean_checkout.png)
 
 ## Targets
 
@@ -46,19 +46,20 @@ the pin order is delivered but not yet accepted by the lane block's owner.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.049 ns after four ECO rounds and the clock stage; -1.74 ns on the routed base before the ECO | run 19, `168176d` (run 17: +0.050) |
-| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | run 19 |
-| slew, load, fanout | Liberty and SDC limits | met | run 19 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.077 ns after four ECO rounds and the clock stage; -0.35 ns on the routed base before the ECO (-1.74 ns before run 20) | run 21, `48f977e` (run 19: +0.049) |
+| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | run 21 |
+| slew, load, fanout | Liberty and SDC limits | met | run 21 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | run 19 |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 19 |
-| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 19 |
-| coverage | 90% of lines and branches | 100% and 99.71% | run 19 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 19 |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 19, `make checks` |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.569, mean insertion 1.706; s_axi_aclk -0.027 ns (fast -0.008); SRAMs 0.858 to 0.999 ns ahead | run 19, `make checks` |
-| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks | run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
+| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | run 21 |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 21 |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 21 |
+| coverage | 90% of lines and branches | 100% and 99.71% | run 21 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 21 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 21, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.674, mean insertion 1.710; s_axi_aclk -0.031 ns (fast -0.011); SRAMs 0.913 to 1.008 ns ahead | run 21, `make checks` |
+| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 53 of 1,483 over, worst 4.61 times (`u_log_data_ram` `A_DIN[27]`) | run 21, `make check-sram_nets` |
+| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks, from a clean checkout | run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
 
@@ -73,14 +74,13 @@ chains, clock trees and manufacturability rules set up by script, a timing
 ECO stage of four rounds on the routed database (`make eco`), a clock
 stage (`make clock`) that meets every clock-tree target on the extracted
 tree and keeps every clock trunk on Metal4 and Metal5, sign-off with
-`--release` (SIGNOFF PASS: run 15 for release 1.0 and run 17 for release
-1.1, each from an empty build folder; run 19 for release 1.2, 31 checks),
-the
-hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
+`--release` (SIGNOFF PASS: run 15 for release 1.0, run 17 for release
+1.1 and run 21 for release 1.3, each from an empty build folder; run 19 for
+release 1.2), the hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
 the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
-`make checks-fail`, 32 of 32 cases on run 19's database).
+`make checks-fail`, 33 of 33 cases on run 21's database).
 
 The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
@@ -88,34 +88,37 @@ The kit's extra DRC deck is not run on this block. Its latch-up rules
 (LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
 this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
-kit's main deck runs on every sign-off (15 minutes in run 19, 0
+kit's main deck runs on every sign-off (run 21: 0
 violations).
 
-`signoff/pending` is empty: every check of the command passes, and so does
-every own check in `make checks` (run 19).
+`signoff/pending` holds one row, the SRAM net target (`sram_nets`): every
+check of the command passes, and so does every own check in `make checks`
+but `check-sram_nets` (run 21).
 
-Open, not a target of the specification: the routed base database misses
-setup by 1.74 ns before the ECO, and the ECO needs four rounds. Run 13
-tried a wire model fitted to the extraction, a designed reset tree and a
-rebuilt SRAM clock tree (`runs/13_base_flow.patch`, not merged) and read
--1.89 ns after routing, because long nets behind weak drivers are routed
-up to twice their estimated length. Run 20 (`runs/20_grt_repair.rst`)
-turns on the flow's repair at global route, which sees those detours, and
-reads -0.35 ns on the routed base (TNS -6.63 ns against -126.76); built
-on through the ECO rounds and the clock stage to GDS, it entered the clock
-round at +0.08 ns and its clock layers passes reached 0 shapes, but it has
-not been through the views, sign-off or `make checks`, so its change
-(`runs/20_grt_repair.patch`) is not in this release. The SRAM wrappers'
-read registers are not held in the channel that their macro faces, so
-some read-data nets detour round the macro (up to 955 um for 208 um); the
-ECO buffers them at the pin.
+Open: the SRAM port nets. A macro's interface registers belong in front of
+its pins, and 53 of the 1,483 nets on SRAM data, address and control pins
+are routed over 1.5 times their half-perimeter on the signed-off database,
+44 of them data-in nets of `u_log_data_ram`, whose write data registers
+stand south of `u_record_ram1` and reach channel B round its west end (up
+to 4.6 times). Two attempts have missed it: run 12 fenced whole wrappers
+into their channels, and run 22 held only the interface flip-flops in
+regions, which cut the SRAM port nets' wire by 26% and added 0.5 to 1.35
+ns to the read paths at global route, but left the log data macro out,
+since channel B east cannot hold its registers with their ties and tree.
+Neither is in the flow. A floorplan that gives the log data macro's pins
+room (row order or channel height) is the next attempt.
+
+The base-flow gap is closed as far as the ECO is concerned: with repair at
+global route (run 20) the routed base reads -0.35 ns (TNS -6.63 ns), and
+the four ECO rounds each still find work under the flow's margins (run 20
+record), so `make eco` keeps four rounds.
 
 The pin order has been delivered (`views/batara_lct.pins.csv`) and has
 not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
-19's record, written by a `--record --only` run of its own, since the
-command does not take `--record` with `--release`; the checks that it
-left out (bench, size) give figures that the clock stage does not move,
-and they are run 14's.
+21's record, written by a `--record --only` run of its own on run 21's
+database, since the command does not take `--record` with `--release`; the
+checks that it left out (bench, size) give figures that the clock stage
+does not move, and they are run 14's.
 
 ## Using the repository
 
@@ -134,10 +137,11 @@ base GDS, `make eco` repairs timing on the routed database in four rounds,
 stray clock trunks again and builds the signed-off GDS (flow variant
 `clock`), and `make signoff` writes the hand-off views (`make handoff`),
 runs the whole sign-off on the GDS and then `make checks`; a release
-passes `SIGNOFF_FLAGS="--release -j 10"` in the environment. In run 17,
-on a new machine, the base flow took 37 minutes, the ECO rounds 59 and
-the sign-off 30 minutes (all but a minute of it the `rtl` check); in run
-19 the clock stage, with its five clock layers passes, took 52 minutes. `make -C model` runs the Murphi models (Debian package
+passes `SIGNOFF_FLAGS="--release -j 12"` in the environment. In run 21,
+from a fresh clone and beside other runs, the base flow with its repair at
+global route took 47 minutes, the ECO rounds 75, the clock stage with its
+five clock layers passes 64, and `make signoff` 38 (the `rtl` check 26 of
+them). `make -C model` runs the Murphi models (Debian package
 `rumur`). Everything is built under `build/`, which is not part of the
 repository.
 
