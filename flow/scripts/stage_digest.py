@@ -117,6 +117,15 @@ def main():
     args = parser.parse_args()
 
     root = os.path.realpath(args.root) + os.sep
+
+    # The checkout's own path is left out, so that two checkouts of one
+    # commit give equal digests
+    prefixes = sorted({os.path.abspath(args.root), os.path.realpath(args.root)}, key=len, reverse=True)
+
+    def relative(text):
+        for prefix in prefixes:
+            text = re.sub(re.escape(prefix) + r"(?=/|\s|$)", "$ROOT", text)
+        return text
     table = yaml.safe_load(open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")))
     values = read_vars(args.vars)
     lines = []
@@ -128,17 +137,17 @@ def main():
             continue
         if stages is not None and not stages & STAGES[args.stage]:
             continue
-        lines.append(f"var {name}={values[name]}")
+        lines.append(f"var {name}={relative(values[name])}")
         for word in values[name].split():
             path = os.path.realpath(word)
             if os.path.isfile(path) and path.startswith(root):
-                lines.append(f"file {word} {file_digest(path)}")
+                lines.append(f"file {relative(word)} {file_digest(path)}")
 
     # Scripts that the hooks source, and earlier results
     for word in args.files:
         if not os.path.isfile(word):
             sys.exit(f"stage_digest: {word} does not exist")
-        lines.append(f"file {word} {file_digest(word)}")
+        lines.append(f"file {relative(os.path.abspath(word))} {file_digest(word)}")
 
     if args.explain:
         print("\n".join(lines))
