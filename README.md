@@ -76,8 +76,8 @@ stage (`make clock`) that meets every clock-tree target on the extracted
 tree and keeps every clock trunk on Metal4 and Metal5, sign-off with
 `--release` (SIGNOFF PASS: run 15 for release 1.0, run 17 for release
 1.1 and run 21 for release 1.3, each from an empty build folder; run 19 for
-release 1.2), the hand-off views (`make handoff`, `doc/handoff.rst`, `doc/integration.rst`;
-the abstract, the timing models, the pin order and the rules report
+release 1.2), the hand-off views (`make handoff`, `doc/handoff.rst`,
+`doc/integration.rst`; the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
 `make checks-fail`, 33 of 33 cases on run 21's database).
@@ -108,10 +108,11 @@ since channel B east cannot hold its registers with their ties and tree.
 Neither is in the flow. A floorplan that gives the log data macro's pins
 room (row order or channel height) is the next attempt.
 
-The base-flow gap is closed as far as the ECO is concerned: with repair at
-global route (run 20) the routed base reads -0.35 ns (TNS -6.63 ns), and
-the four ECO rounds each still find work under the flow's margins (run 20
-record), so `make eco` keeps four rounds.
+Since repair at global route joined the base flow (run 20), the routed
+base reads -0.35 ns setup at sign-off's extraction (TNS -6.63 ns), against
+-1.74 ns before. `make eco` still runs four rounds, because each round of
+runs 20 and 21 found slew, load, hold or setup work under the flow's
+margins.
 
 The pin order has been delivered (`views/batara_lct.pins.csv`) and has
 not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
