@@ -196,3 +196,78 @@ Bench runs are named by their plusargs in ``design.json``.
      - bench ``test=resets``: a core reset during descriptor writes leaves
        every other entry unchanged. The hold window itself is not visible in
        zero-delay simulation.
+
+Floorplan review of the SRAM interface regions
+----------------------------------------------
+
+The third attempt at the SRAM net target (run 23) changed the macro
+arrangement. Each macro's interface flip-flops were held in a region in
+front of its pins, and the channels were sized for them, which took
+channel B from 62.66 to 70.22 um and moved row 4 7.56 um south. While the
+run went on, the floorplan had a review of its own by the method above, on
+run 23's floorplan and placed databases. The change did not land, because
+its timing does not close (``runs/23_sram_regions_channel_b.rst``), so the
+arrangement above still stands. Findings F2 and F3 hold for it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The floorplan counted each channel side at 60% over its whole length,
+       while the regions pack at 70% over the macro's pin span and keep two
+       free rows. They agreed on channel B only by chance. Channel B west
+       by the first rule needs 4 rows (6,760 um2), but the injection table's
+       region needs 5 rows over its 410 um pin span plus 2, and with 4 rows
+       its region would reach into the column and not be made.
+     - moderate
+     - In the attempt, ``floorplan.py`` read each macro's pin span and took,
+       for each side, the larger of the two counts: the contents at 60%, or
+       each region at 70% over its pin span plus two tie rows. It handed
+       the density and tie rows to ``sram_regions.tcl``. Not in the flow.
+     - Run 24's floorplan: channel B 7 rows by both counts, channel A 12
+       (13 whole rows), the same macro places as run 23.
+   * - F2
+     - The plan puts the injector's prefetch and the log write port in
+       channel B. The log write port alone has 335 flip-flops (22,489 um2
+       after scan and padding), which would need about 14 more rows, and
+       placement spreads it over the datapath, the column and channel A
+       (run 23's placed database).
+     - moderate
+     - None. Channel B holds the wrappers' interface registers, which is
+       what the macros' timing and the SRAM net target need. The write
+       port takes the results of the eight checkers spread along the band,
+       so in channel B it would carry more nets round ``u_record_ram1`` than
+       the 64 write-data nets that cross there now.
+     - The SRAM net check (``make check-sram_nets``) and timing of the
+       write paths at sign-off.
+   * - F3
+     - The 49 record write-data flip-flops are still shared by both record
+       macros and join no region. They stand in the column, 120 to 330 um
+       from ``u_record_ram0`` and 364 to 577 um from ``u_record_ram1``.
+     - minor
+     - None. Keeping them apart needs per-bank write data in
+       ``record_store`` or a keep on the used bits only, about 3,100 um2.
+       Their nets reach both macros, so each stays near its half-perimeter.
+     - ``make check-sram_nets``: 1 of them over the target on run 21's
+       database (``u_record_ram1`` ``A_DIN[4]``, behind a repair buffer).
+   * - F4
+     - The attempt's commit changed the sizing rule and the channel figures
+       but not the documents, and had no run record.
+     - minor
+     - The record of run 23 gives the rule and its figures. The floorplan
+       document keeps the arrangement in the flow and lists the attempt.
+     - ``runs/23_sram_regions_channel_b.rst``, ``doc/floorplan.rst``.
+
+The review also recomputed the rows of each channel side from the
+floorplan's cell data, the free rows' density at placement (29 to 47%), the
+tracks across channel B and the crossings beside ``u_record_ram1`` at
+placement (73 of about 85 at the east edge, 166 of about 187 at the column
+end), the power grid's vias on the lowered record macros (272 VDD and 204
+VSS cuts each, as on the unmoved macros) and the new row logic. It did not
+check the tree, hold repair, routing after the tree, timing or IR drop.

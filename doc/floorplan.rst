@@ -94,7 +94,8 @@ one track a tile (runs 07 to 09).
 Rows 2 and 3 stand back to back, 20 um apart. Each macro has a 20 um halo:
 the rows under it are cut and a placement blockage covers it, because the
 global placer reads blockages and not halos. The column is what the two
-784.48 um macros and their halos leave of the core, 563.0 um wide.
+784.48 um macros, their halos and the 20 um edge gaps leave of the core,
+656.5 um wide.
 
 A channel must hold the wrappers of the macros that face it at no more than
 60% density, and carry their nets to the column, which is the only way north
@@ -148,20 +149,56 @@ that is longer. ``make check-sram_nets`` measures it on the signed-off
 database with ``scripts/sram_nets.tcl``, from each net's detailed-route
 length.
 
-The target is not met yet. On run 20's clock database, 53 of the 1,483
-nets are over it, 44 of them data-in nets of ``u_log_data_ram``. Its write
-data registers stand in the datapath under ``u_record_ram1``, about 320 um
-south of the macro's pins across channel B, and their nets go round the
+The target is not met. On run 21's signed-off database, 53 of the 1,483
+nets are over it. 44 of them are data-in nets of ``u_log_data_ram``. Its
+write-data registers take their data from the log write port in the
+receive datapath, so they are placed there, under ``u_record_ram1``, about
+320 um south of the macro's pins across channel B. Their nets go round the
 west end of ``u_record_ram1`` (``A_DIN[27]``: 4.6 times its half-perimeter).
-Channel B east has five whole rows between the halos, which hold neither
-the whole log data wrapper (run 12) nor its interface registers with their
-ties and tree buffers (run 22, where they overflowed global routing by
-2,651 over ``u_log_data_ram`` and ``u_record_ram1``). Run 22 held the
-other seven macros' interface registers in regions in front of their pins,
-which took 26% off the SRAM port nets' wire and 0.5 to 1.35 ns onto their
-read paths at global route, but it was judged at global route only and is
-not in the flow. About 40% of the SRAM port nets are tie nets on mask and
-unused data-in pins, which also count against the target.
+Of the other nine, three are address nets of ``u_log_info_ram``. Synthesis
+merged its address registers with those of ``u_log_data_ram``, since the
+two wrappers take the same address, and the two macros stand back to back.
+
+Three attempts have missed the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - 12
+     - each whole wrapper fenced into its channel
+     - channel B east cannot hold the log data wrapper
+   * - 22
+     - interface flip-flops only, in regions in front of seven macros'
+       pins, judged at global route
+     - SRAM port net wire down 26%, read paths 0.5 to 1.35 ns faster. The
+       log data macro's flip-flops do not fit the five whole rows of
+       channel B east.
+   * - 23
+     - regions for all eight, channel B sized from its busier side in
+       whole rows (70.22 um, seven rows), the wrappers' address and enable
+       registers kept apart
+     - 7 of 1,482 nets over the target on the routed base, all of them tie
+       nets on mask pins, and SRAM port net wire down 48%. The extracted
+       routed base misses setup by 1.55 ns, and four ECO rounds and the
+       clock round leave -0.88 ns.
+
+Run 23 shows what the target costs in this arrangement. With the flip-flops
+at the pins, the long wires move from the macro side, where the address has
+5 ns to spare, onto the logic paths. These run from ``u_desc_ram``'s
+flip-flops in channel A to the transmit datapath and the control
+registers, down the column and round three macro rows. The ECO sizes new
+nets from placement, through the macros, so each round finds new misses
+on the nets that the last one buffered. The full channels also push the
+tree's and hold repair's cells up to 198 um away, and the mask ties with
+them. Runs 24 and 25 held the ties in rows beyond the regions. The ties
+then stayed, but the tree's buffers and the injection table's data-in
+nets crossed the record macro instead (-1.56 ns at global route in run 25).
+
+About 40% of the SRAM port nets are tie nets on mask and unused data-in
+pins, which also count against the target.
 
 Pins
 ----

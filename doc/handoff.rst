@@ -292,7 +292,8 @@ corner copies of the SPEF.
    * - sram_nets
      - fails: 53 of 1,483 SRAM port nets routed over 1.5 times their
        half-perimeter, worst 4.61 times (``u_log_data_ram`` ``A_DIN[27]``),
-       listed in ``signoff/pending``
+       listed in ``signoff/pending`` after three attempts (runs 12, 22 and
+       23)
    * - checks-fail
      - all 33 cases failed with the expected reason
 

@@ -225,3 +225,30 @@ figures before the clock tree use ideal clocks.
      - 0
      - not run
      - 1.90 (design area at global route)
+   * - `23 <23_sram_regions_channel_b.rst>`_
+     - ``df155a3`` on the branch ``channel-b-rows`` (not merged), fresh clone, 8 threads
+     - RTL to the clock round, with every SRAM's interface flip-flops in a region in front of its pins and channel B sized for them; no sign-off
+     - -0.02 (global route); -1.55 before the ECO, -0.88 after the clock round (extracted, no OCV)
+     - -63.90 before the ECO, -78.85 after the clock round
+     - 0.05 (clock round entry, extracted)
+     - 0
+     - 0 (detailed route)
+     - 1.90 (design area at global route)
+   * - `24 <24_tie_rows.rst>`_
+     - ``151dbef`` on ``channel-b-rows`` (not merged), fresh clone, 8 threads
+     - global route, with the mask ties held in rows beyond the regions
+     - -0.52 (global route)
+     - not judged
+     - 0.035
+     - 0
+     - not run
+     - not judged
+   * - `25 <25_tie_lock.rst>`_
+     - ``65e4491`` on ``channel-b-rows`` (not merged), fresh clone, 8 threads
+     - global route, with the ties fixed from the clock tree on
+     - -1.56 (global route)
+     - not judged
+     - 0.053
+     - 0
+     - not run
+     - not judged

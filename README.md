@@ -58,7 +58,7 @@ the pin order is delivered but not yet accepted by the lane block's owner.
 | mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 21 |
 | clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 21, `make checks` |
 | clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.674, mean insertion 1.710; s_axi_aclk -0.031 ns (fast -0.011); SRAMs 0.913 to 1.008 ns ahead | run 21, `make checks` |
-| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 53 of 1,483 over, worst 4.61 times (`u_log_data_ram` `A_DIN[27]`) | run 21, `make check-sram_nets` |
+| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 53 of 1,483 over, worst 4.61 times (`u_log_data_ram` `A_DIN[27]`); best trial 7 of 1,482 on a routed base whose timing does not close (run 23) | run 21, `make check-sram_nets`; run 23 at `df155a3` |
 | sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks, from a clean checkout | run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
@@ -95,18 +95,24 @@ violations).
 check of the command passes, and so does every own check in `make checks`
 but `check-sram_nets` (run 21).
 
-Open: the SRAM port nets. A macro's interface registers belong in front of
-its pins, and 53 of the 1,483 nets on SRAM data, address and control pins
-are routed over 1.5 times their half-perimeter on the signed-off database,
-44 of them data-in nets of `u_log_data_ram`, whose write data registers
-stand south of `u_record_ram1` and reach channel B round its west end (up
-to 4.6 times). Two attempts have missed it: run 12 fenced whole wrappers
-into their channels, and run 22 held only the interface flip-flops in
-regions, which cut the SRAM port nets' wire by 26% and added 0.5 to 1.35
-ns to the read paths at global route, but left the log data macro out,
-since channel B east cannot hold its registers with their ties and tree.
-Neither is in the flow. A floorplan that gives the log data macro's pins
-room (row order or channel height) is the next attempt.
+Open: the SRAM port nets, after three attempts. A macro's interface
+registers belong in front of its pins, and 53 of the 1,483 nets on SRAM
+data, address and control pins are routed over 1.5 times their
+half-perimeter on the signed-off database. 44 of them are data-in nets of
+`u_log_data_ram`, whose write data registers stand south of `u_record_ram1`
+and reach channel B round its west end (up to 4.6 times). Run 12 fenced
+whole wrappers into their channels. Run 22 held only the interface
+flip-flops in regions, but channel B east could not hold the log data
+macro's. Run 23 (`runs/23_sram_regions_channel_b.rst`) gave all eight
+macros regions, sized channel B for them (70.22 um) and kept the wrappers'
+address registers apart in synthesis. That left 7 of 1,482 nets over the
+target on the routed base, all of them mask ties, but its timing does not
+close: -1.55 ns at the first ECO round's entry and -0.88 ns after the clock
+round. The long wires move from the macro side onto logic paths, and each
+ECO round buffers new nets by placement estimates that the routes then
+detour. Runs 24 and 25 held the ties too, and broke the placement of the
+tree's and hold buffers instead. None of these is in the flow, and the
+target stays in `signoff/pending` with run 21's figure.
 
 Since repair at global route joined the base flow (run 20), the routed
 base reads -0.35 ns setup at sign-off's extraction (TNS -6.63 ns), against
