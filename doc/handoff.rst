@@ -258,18 +258,19 @@ script lists each case and fails if any check passes.
 What has been run
 -----------------
 
-The checks below ran on run 21's database (``6_final.odb`` of the clock
+The checks below ran on run 26's database (``6_final.odb`` of the clock
 variant, after the four ECO rounds and the clock stage, flow of
-``78815dc`` built in a fresh clone), within ``make signoff`` at
-``48f977e``, so that the bench check read that run's sign-off report.
-Every view was written, including the early timing models and the three
-corner copies of the SPEF.
+``a5ffb09`` built in a fresh clone on a new machine), within ``make
+signoff`` at ``ae6d677``, so that the bench check read that run's sign-off
+report. Every view was written, including the early timing models and the
+three corner copies of the SPEF. Run 21's database gave the same results,
+but for the ``clk`` skew (0.674 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 21's ``6_final.odb`` (variant ``clock``)
+     - result on run 26's ``6_final.odb`` (variant ``clock``)
    * - rules
      - passes: clock 0, padding 0, reserved tracks 0; all 564 clock trunks
        routed, so every rule is judged (run 17: 76 clock shapes of 29
@@ -283,19 +284,19 @@ corner copies of the SPEF.
    * - clocks
      - passes, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
        less mean ``clk`` -0.031 ns at the slow corner and -0.011 ns at the
-       fast, SRAM clock pins 0.913 to 1.008 ns ahead, ``clk`` skew 0.674 ns,
+       fast, SRAM clock pins 0.913 to 1.008 ns ahead, ``clk`` skew 0.688 ns,
        mean insertion 1.710 ns
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 21's whole sign-off report
+     - passes with 2.000, 2.000 and 5 from run 26's whole sign-off report
    * - pins, pin_order, abstract, views, models
      - pass
    * - sram_nets
      - fails: 53 of 1,483 SRAM port nets routed over 1.5 times their
        half-perimeter, worst 4.61 times (``u_log_data_ram`` ``A_DIN[27]``),
-       listed in ``signoff/pending`` after three attempts (runs 12, 22 and
-       23)
+       listed in ``signoff/pending`` after four attempts (runs 12, 22, 23
+       and 28)
    * - checks-fail
-     - all 33 cases failed with the expected reason
+     - all 33 cases failed with the expected reason (``make checks-fail``)
 
 The abstract and the timing models were then written again with their
 present scripts from run 10's routed base database (``6_final.odb`` of the

@@ -10,8 +10,8 @@ batara_lct,exceptions,7
 batara_lct,hold_slack_ns,0.053037
 batara_lct,max_delays_ns,7.2727
 batara_lct,period_ns,7.2727
-batara_lct,power_mw,130.887
+batara_lct,power_mw,130.886
 batara_lct,setup_slack_ns,0.077383
 batara_lct,synth_cells,103439
 batara_lct,timed_endpoints,45898
-batara_lct,wire_length_um,4.39264e+06
+batara_lct,wire_length_um,4.39259e+06
