@@ -159,7 +159,7 @@ Of the other nine, three are address nets of ``u_log_info_ram``. Synthesis
 merged its address registers with those of ``u_log_data_ram``, since the
 two wrappers take the same address, and the two macros stand back to back.
 
-Three attempts have missed the target:
+Four attempts have missed the target:
 
 .. list-table::
    :header-rows: 1
@@ -184,18 +184,31 @@ Three attempts have missed the target:
        nets on mask pins, and SRAM port net wire down 48%. The extracted
        routed base misses setup by 1.55 ns, and four ECO rounds and the
        clock round leave -0.88 ns.
+   * - 28
+     - run 23's arrangement, with the global-route estimate's wire
+       capacitance fitted to extraction (run 27)
+     - 8 of 1,482 over on the routed base, all mask ties of
+       ``u_inject_ram``; routed base -0.49 ns (TNS -5.32 ns), but the
+       ECO's second round leaves a buffer legalized 275 um from its
+       driver, and the third round enters at -2.98 ns.
 
-Run 23 shows what the target costs in this arrangement. With the flip-flops
-at the pins, the long wires move from the macro side, where the address has
-5 ns to spare, onto the logic paths. These run from ``u_desc_ram``'s
-flip-flops in channel A to the transmit datapath and the control
-registers, down the column and round three macro rows. The ECO sizes new
-nets from placement, through the macros, so each round finds new misses
-on the nets that the last one buffered. The full channels also push the
-tree's and hold repair's cells up to 198 um away, and the mask ties with
-them. Runs 24 and 25 held the ties in rows beyond the regions. The ties
-then stayed, but the tree's buffers and the injection table's data-in
-nets crossed the record macro instead (-1.56 ns at global route in run 25).
+Runs 23, 27 and 28 show what the target costs in this arrangement and why.
+With the flip-flops at the pins, the long wires move from the macro side,
+where the address has 5 ns to spare, onto the logic paths. These run from
+``u_desc_ram``'s flip-flops in channel A to the transmit datapath and the
+control registers, down the column and round three macro rows, at about
+1.7 times their half-perimeter. The routes follow the global routes (6%
+shorter), but the platform's global-route model gives those nets 0.62 of
+their extracted capacitance (Metal5 at 0.086 fF/um, where the extraction
+gives 0.2), so in run 23 the repair at global route saw them as met. With
+the fitted model (run 28) it sees and mends them. What remains is in the
+ECO: it puts a buffer beside a driver, the full channels push it across a
+macro row, and it times the new net from placement. The full channels also
+push the tree's and hold repair's cells up to 198 um away, and the mask
+ties with them. Runs 24 and 25 held the ties in rows beyond the regions.
+The ties then stayed, but the tree's buffers and the injection table's
+data-in nets crossed the record macro instead (-1.56 ns at global route in
+run 25).
 
 About 40% of the SRAM port nets are tie nets on mask and unused data-in
 pins, which also count against the target.

@@ -252,3 +252,30 @@ figures before the clock tree use ideal clocks.
      - 0
      - not run
      - not judged
+   * - `26 <26_new_machine_release.rst>`_
+     - ``a5ffb09`` (flow, release 1.3) and ``ae6d677`` (views), fresh clone on a new machine, empty build folder, 8 threads
+     - RTL to GDS with four ECO rounds and the clock stage; whole sign-off with ``--release`` (signoff 1.6d), SIGNOFF PASS, 31 checks
+     - +0.077 (sign-off); -0.35 before the ECO (extracted)
+     - 0 (sign-off); -6.63 before the ECO
+     - 0.053 (sign-off)
+     - 0
+     - 0 (main deck; extra deck not run)
+     - 1.90 (design area with macros)
+   * - `27 <27_grt_wire_model.rst>`_
+     - ``1fe7eb3`` on ``grt-rc`` (not merged), fresh clone, 4 threads
+     - detailed route, with the global-route estimate's capacitance fitted to extraction
+     - -0.15 (global route, fitted model); -0.315 routed base (extracted)
+     - -2.94 routed base (extracted)
+     - 0.050 (global route)
+     - 0
+     - 0 (detailed route)
+     - 1.90 (design area at global route)
+   * - `28 <28_sram_regions_grt_rc.rst>`_
+     - ``63fd0ff`` on ``channel-b-grt-rc`` (not merged), run 23's clock-tree database rebuilt at 4 threads
+     - four ECO rounds, with run 23's SRAM regions and the fitted global-route model; no clock stage, no sign-off
+     - -0.007 (global route, fitted model); -0.49 routed base; -2.98 at the third ECO round's entry (extracted)
+     - -5.32 routed base; -893.90 at the third round's entry
+     - 0.05 (third round's entry, extracted)
+     - 0
+     - 0 (detailed route)
+     - 1.90 (design area at global route)

@@ -9,19 +9,21 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Release 1.3** is the commit that adds this paragraph, tagged `v1.3`. It
-takes the flow's repair at global route into the base flow (run 20), so
-that the routed base reads -0.35 ns setup at sign-off's extraction instead
-of -1.74 ns, and it is the first release whose `make signoff` ran from a
-clean checkout since release 1.1. Run 21 (`runs/21_clean_checkout.rst`)
-cloned the repository into an empty build folder and built the flow from
-RTL to the clock stage's GDS at `78815dc`; `make signoff` then ran in the
-same checkout at `48f977e`, which adds only views, checks and records, and
-found every stage digest equal. `signoff run --release` gave **SIGNOFF
-PASS, 31 checks**: setup +0.077 ns, hold +0.053 ns, static IR drop 0.51%
-(6.1 mV). `make checks` passed every check but one: the SRAM net target
-(`make check-sram_nets`, new in this release) finds 53 of 1,483 SRAM port
-nets routed over 1.5 times their half-perimeter, and stands in
+**Release 1.3** is tagged `v1.3` (`8f502ad`). It takes the flow's repair
+at global route into the base flow (run 20), so that the routed base reads
+-0.35 ns setup at sign-off's extraction instead of -1.74 ns, and it is the
+first release whose `make signoff` ran from a clean checkout since release
+1.1 (run 21). The machine has since been replaced, and run 26
+(`runs/26_new_machine_release.rst`) built the release once more from a
+fresh clone into an empty build folder, with the sign-off command at
+version 1.6d. Its database differs from run 21's by 5 of 69,783 Metal5
+shapes and 47 um of wire, so sign-off's `rebuilt` check failed on the
+committed rules report; the views were written again from run 26's
+database (`ae6d677`), and `signoff run --release` then gave **SIGNOFF
+PASS, 31 checks** at `ae6d677`: setup +0.077 ns, hold +0.053 ns, static IR
+drop 0.51% (6.1 mV), as in run 21. `make checks` passed every check but
+one: the SRAM net target (`make check-sram_nets`) finds 53 of 1,483 SRAM
+port nets routed over 1.5 times their half-perimeter, and stands in
 `signoff/pending`.
 
 Release 1.2 (`03bd79a`, `v1.2`, run 19) kept every clock trunk on Metal4
@@ -32,7 +34,7 @@ clock-tree targets, with 76 clock shapes left; release 1.0 (`970f824`,
 checkout. The kit's extra DRC deck is not run on this block (below), and
 the pin order is delivered but not yet accepted by the lane block's owner.
 
-![layout of the run-21 clock database](runs/21_clean_checkout.png)
+![layout of the run-26 clock database](runs/26_new_machine_release.png)
 
 ## Targets
 
@@ -46,20 +48,20 @@ the pin order is delivered but not yet accepted by the lane block's owner.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.077 ns after four ECO rounds and the clock stage; -0.35 ns on the routed base before the ECO (-1.74 ns before run 20) | run 21, `48f977e` (run 19: +0.049) |
-| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | run 21 |
-| slew, load, fanout | Liberty and SDC limits | met | run 21 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.077 ns after four ECO rounds and the clock stage; -0.35 ns on the routed base before the ECO (-1.74 ns before run 20) | run 26, `ae6d677` (run 21: the same; run 19: +0.049) |
+| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | runs 21 and 26 |
+| slew, load, fanout | Liberty and SDC limits | met | runs 21 and 26 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | run 21 |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 21 |
-| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 21 |
-| coverage | 90% of lines and branches | 100% and 99.71% | run 21 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | run 21 |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 21, `make checks` |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.674, mean insertion 1.710; s_axi_aclk -0.031 ns (fast -0.011); SRAMs 0.913 to 1.008 ns ahead | run 21, `make checks` |
-| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 53 of 1,483 over, worst 4.61 times (`u_log_data_ram` `A_DIN[27]`); best trial 7 of 1,482 on a routed base whose timing does not close (run 23) | run 21, `make check-sram_nets`; run 23 at `df155a3` |
-| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks, from a clean checkout | run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
+| static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | runs 21 and 26 |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | runs 21 and 26 |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | runs 21 and 26 |
+| coverage | 90% of lines and branches | 100% and 99.71% | runs 21 and 26 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | runs 21 and 26 |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | runs 21 and 26, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.688 (run 21: 0.674), mean insertion 1.710; s_axi_aclk -0.031 ns (fast -0.011); SRAMs 0.913 to 1.008 ns ahead | run 26, `make checks` |
+| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 53 of 1,483 over, worst 4.61 times (`u_log_data_ram` `A_DIN[27]`); trials: 7 of 1,482 on a routed base at -1.55 ns (run 23), 8 of 1,482 on a routed base at -0.49 ns whose ECO diverges (run 28) | runs 21 and 26, `make check-sram_nets`; run 23 at `df155a3`, run 28 at `63fd0ff` |
+| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks, from a clean checkout | run 26, `ae6d677` (signoff 1.6d); run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
 
@@ -75,12 +77,12 @@ ECO stage of four rounds on the routed database (`make eco`), a clock
 stage (`make clock`) that meets every clock-tree target on the extracted
 tree and keeps every clock trunk on Metal4 and Metal5, sign-off with
 `--release` (SIGNOFF PASS: run 15 for release 1.0, run 17 for release
-1.1 and run 21 for release 1.3, each from an empty build folder; run 19 for
-release 1.2), the hand-off views (`make handoff`, `doc/handoff.rst`,
+1.1 and runs 21 and 26 for release 1.3, each from an empty build folder,
+run 26 on a new machine; run 19 for release 1.2), the hand-off views (`make handoff`, `doc/handoff.rst`,
 `doc/integration.rst`; the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
-`make checks-fail`, 33 of 33 cases on run 21's database).
+`make checks-fail`, 33 of 33 cases on the databases of runs 21 and 26).
 
 The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
 
@@ -88,14 +90,14 @@ The kit's extra DRC deck is not run on this block. Its latch-up rules
 (LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
 this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
-kit's main deck runs on every sign-off (run 21: 0
+kit's main deck runs on every sign-off (runs 21 and 26: 0
 violations).
 
 `signoff/pending` holds one row, the SRAM net target (`sram_nets`): every
 check of the command passes, and so does every own check in `make checks`
-but `check-sram_nets` (run 21).
+but `check-sram_nets` (runs 21 and 26).
 
-Open: the SRAM port nets, after three attempts. A macro's interface
+Open: the SRAM port nets, after four attempts. A macro's interface
 registers belong in front of its pins, and 53 of the 1,483 nets on SRAM
 data, address and control pins are routed over 1.5 times their
 half-perimeter on the signed-off database. 44 of them are data-in nets of
@@ -106,23 +108,40 @@ flip-flops in regions, but channel B east could not hold the log data
 macro's. Run 23 (`runs/23_sram_regions_channel_b.rst`) gave all eight
 macros regions, sized channel B for them (70.22 um) and kept the wrappers'
 address registers apart in synthesis. That left 7 of 1,482 nets over the
-target on the routed base, all of them mask ties, but its timing does not
-close: -1.55 ns at the first ECO round's entry and -0.88 ns after the clock
-round. The long wires move from the macro side onto logic paths, and each
-ECO round buffers new nets by placement estimates that the routes then
-detour. Runs 24 and 25 held the ties too, and broke the placement of the
+target on the routed base, all of them mask ties, but the routed base read
+-1.55 ns where the flow had read -0.02 ns at global route. Run 27
+(`runs/27_grt_wire_model.rst`) found why: the routes follow the global
+routes, but the platform's global-route model gives the long logic nets
+that the regions make 0.62 of their extracted capacitance (Metal5 0.086
+fF/um against about 0.2), so the repair at global route left them alone.
+`scripts/grt_rc_fit.py` fits that capacitance to extraction by corner.
+Run 28 (`runs/28_sram_regions_grt_rc.rst`), run 23's arrangement with the
+fitted model, reached a routed base of -0.49 ns (TNS -5.32 ns) with 8 of
+1,482 nets over, all mask ties of `u_inject_ram`; but its ECO diverged
+(-0.49, -0.34, -2.98, -2.73 ns at the rounds' entries), because a buffer
+that the second round put beside a driver in full channel A was legalized
+275 um away, across a macro row, and the round timed its nets from
+placement. Runs 24 and 25 held the ties, and broke the placement of the
 tree's and hold buffers instead. None of these is in the flow, and the
-target stays in `signoff/pending` with run 21's figure.
+target stays in `signoff/pending` with the signed-off figure. What is left
+is in the ECO (new buffers kept near their target, new nets timed on
+global routes) and in the mask ties (one tie for up to eight neighbouring
+pins instead of one a pin); neither was tried.
+
+The fitted global-route model alone, on the released arrangement (run 27,
+branch `grt-rc`, 4 threads), took the routed base from -0.354 to -0.315 ns
+and its TNS from -6.63 to -2.94 ns. It is not in the released flow, which
+would need a new release run.
 
 Since repair at global route joined the base flow (run 20), the routed
 base reads -0.35 ns setup at sign-off's extraction (TNS -6.63 ns), against
 -1.74 ns before. `make eco` still runs four rounds, because each round of
-runs 20 and 21 found slew, load, hold or setup work under the flow's
+runs 20, 21 and 26 found slew, load, hold or setup work under the flow's
 margins.
 
 The pin order has been delivered (`views/batara_lct.pins.csv`) and has
 not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
-21's record, written by a `--record --only` run of its own on run 21's
+26's record, written by a `--record --only` run of its own on run 26's
 database, since the command does not take `--record` with `--release`; the
 checks that it left out (bench, size) give figures that the clock stage
 does not move, and they are run 14's.
@@ -147,7 +166,7 @@ passes `SIGNOFF_FLAGS="--release -j 12"` in the environment. In run 21,
 from a fresh clone and beside other runs, the base flow with its repair at
 global route took 47 minutes, the ECO rounds 75, the clock stage with its
 five clock layers passes 64, and `make signoff` 38 (the `rtl` check 26 of
-them). `make -C model` runs the Murphi models (Debian package
+them); in run 26, on the new machine, 43, 75, 59 and 36 minutes. `make -C model` runs the Murphi models (Debian package
 `rumur`). Everything is built under `build/`, which is not part of the
 repository.
 
@@ -163,7 +182,7 @@ Verilog.
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench inputs written by `model/make_cases.py` |
 | `flow/` | constraints by mode, ORFS configuration, floorplan and flow scripts |
-| `scripts/` | floorplan check, scan shift and four-state simulations, targets, layout picture, SRAM net detours (`sram_nets.tcl`) |
+| `scripts/` | floorplan check, scan shift and four-state simulations, targets, layout picture, SRAM net detours (`sram_nets.tcl`), wire-model fits and the global route against extraction (`wire_rc_fit.py`, `grt_rc_fit.py`, `route_correlation.tcl`) |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification (`plan.rst`), interface, floorplan, hand-off views, model checking, tests, design review |
 | `runs/` | run table and run records |
