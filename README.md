@@ -155,9 +155,9 @@ The test command, which CI runs, is
 It runs `signoff run signoff/batara_lct.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement, `signoff --early` on the placed
 database, and the floorplan check. `.ci/run` in a fresh clone with an
-empty `HOME`, mutants and coverage included, passed in 18 minutes at
-`cafe2f9` beside a flow run of 8 threads (17 minutes at `0d26371` with the
-machine to itself). `make final` builds the base GDS, `make eco` repairs timing on the routed database in four rounds,
+empty `HOME`, mutants and coverage included, passed in 15 minutes at
+`e0798d3` on the new machine, with the machine to itself (18 minutes at
+`cafe2f9` on the old one, beside a flow run of 8 threads). `make final` builds the base GDS, `make eco` repairs timing on the routed database in four rounds,
 `make clock` trims the clock tree on the extracted database, routes the
 stray clock trunks again and builds the signed-off GDS (flow variant
 `clock`), and `make signoff` writes the hand-off views (`make handoff`),
