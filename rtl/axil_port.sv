@@ -2,11 +2,11 @@
 // An idle port samples the valid signals and raises the ready of the access it
 // takes in the next cycle, so every AXI output comes from a flip-flop and a
 // write's address and data always transfer together. The access is handed over
-// by inverting req_toggle, and the response comes back as a change of
-// ack_toggle. Either reset clears both toggles, and the core reset also ends a
-// waiting access with SLVERR and holds the ready outputs low for a few cycles.
-// The response side sees the core only through flip-flops of its own, so the
-// core reset's asynchronous assertion never reaches it as data.
+// by inverting req_toggle, and it is answered when ack_toggle equals req_toggle
+// again. Every flip-flop here that drives an output or holds the port's state
+// is cleared only by the port's own reset. A core reset reaches them through
+// the core_up stages, which drop the readies and answer a waiting access with
+// SLVERR.
 module axil_port (
   input  logic        s_axi_aclk,
   input  logic        axi_rst_n,
@@ -43,7 +43,7 @@ module axil_port (
   output logic        mismatch_trig
 );
 
-  logic        handshake_rst_n;
+  logic        link_rst_n;
   logic [2:0]  core_up;
   logic        ack_sampled;
   logic        core_ready;
@@ -55,7 +55,7 @@ module axil_port (
   logic        resp_err;
   logic [31:0] rdata;
   logic        last_write;
-  logic        ack_seen;
+  logic        outstanding;
   logic        idle;
   logic        write_offered;
   logic        read_offered;
@@ -63,9 +63,7 @@ module axil_port (
   logic        take_write;
   logic        write_accepted;
   logic        read_accepted;
-  logic        ack_arrived;
-
-  assign handshake_rst_n = axi_rst_n & core_rst_n_axi;
+  logic        trig_sample;
 
   // Core reset hold
   // core_rst_n_axi falls at any time, so it is sampled through two stages
@@ -81,8 +79,20 @@ module axil_port (
 
   assign core_ready = core_up[1] && core_up[2];
 
+  // Response toggle, compared after a register of its own so that the
+  // response data has had a cycle to settle when the answer is given
+  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      ack_sampled <= 1'b0;
+    end else begin
+      ack_sampled <= ack_toggle;
+    end
+  end
+
+  assign outstanding = req_toggle != ack_sampled;
+
   // Arbitration, read first after a write and write first after a read
-  assign idle = !write_ready && !read_ready && !waiting && !bvalid && !rvalid;
+  assign idle = !write_ready && !read_ready && !waiting && !bvalid && !rvalid && !outstanding;
   assign write_offered = s_axi_awvalid && s_axi_wvalid;
   assign read_offered = s_axi_arvalid;
   assign take_read = read_offered && (last_write || !write_offered);
@@ -91,14 +101,18 @@ module axil_port (
   assign write_accepted = write_ready && s_axi_awvalid && s_axi_wvalid;
   assign read_accepted = read_ready && s_axi_arvalid;
 
-  // Ready outputs drop at once with either reset
-  always_ff @(posedge s_axi_aclk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // Ready outputs, dropped on the edge after core_ready falls. An access
+  // taken on that edge is answered with SLVERR.
+  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else if (!core_ready) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else if (idle) begin
-      write_ready <= core_ready && take_write;
-      read_ready <= core_ready && take_read;
+      write_ready <= take_write;
+      read_ready <= take_read;
     end else begin
       if (write_accepted) begin
         write_ready <= 1'b0;
@@ -109,46 +123,38 @@ module axil_port (
     end
   end
 
-  // Request toggle and the copies of the response toggle
-  // ack_toggle is compared only after a register of its own, which the same
-  // clear resets as ack_seen. A core reset clears ack_toggle from another
-  // reset tree, and comparing it directly would show a false response for as
-  // long as the two clears are apart.
-  assign ack_arrived = ack_sampled != ack_seen;
+  // Request registers
+  // The core samples these, so they change only on an accepted access. A
+  // register port reset leaves them, and an access already handed over runs
+  // to its end in the core. Only the two resets together clear them.
+  assign link_rst_n = axi_rst_n | core_rst_n_axi;
 
-  always_ff @(posedge s_axi_aclk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge s_axi_aclk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       req_toggle <= 1'b0;
-      ack_sampled <= 1'b0;
-      ack_seen <= 1'b0;
-    end else begin
-      if (write_accepted || read_accepted) begin
-        req_toggle <= !req_toggle;
-      end
-      ack_sampled <= ack_toggle;
-      if (waiting && ack_arrived) begin
-        ack_seen <= ack_sampled;
-      end
-    end
-  end
-
-  // Access registers
-  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
       req_write <= 1'b0;
       req_addr <= 14'd0;
       req_wdata <= 32'd0;
       req_wstrb <= 4'd0;
-      last_write <= 1'b0;
     end else if (write_accepted) begin
+      req_toggle <= !req_toggle;
       req_write <= 1'b1;
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
       req_wstrb <= s_axi_wstrb;
-      last_write <= 1'b1;
     end else if (read_accepted) begin
+      req_toggle <= !req_toggle;
       req_write <= 1'b0;
       req_addr <= s_axi_araddr;
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      last_write <= 1'b0;
+    end else if (write_accepted) begin
+      last_write <= 1'b1;
+    end else if (read_accepted) begin
       last_write <= 1'b0;
     end
   end
@@ -156,7 +162,7 @@ module axil_port (
   // Response, SLVERR if the core goes into reset
   // The data and error flag are copied in every waiting cycle and kept when
   // the response is given, so they were taken in the edge that took the new
-  // ack_toggle and have had a cycle to settle.
+  // ack_toggle.
   always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       waiting <= 1'b0;
@@ -167,7 +173,7 @@ module axil_port (
     end else begin
       if (write_accepted || read_accepted) begin
         waiting <= 1'b1;
-      end else if (waiting && (!core_ready || ack_arrived)) begin
+      end else if (waiting && (!core_ready || !outstanding)) begin
         waiting <= 1'b0;
         bvalid <= req_write;
         rvalid <= !req_write;
@@ -195,11 +201,14 @@ module axil_port (
   assign s_axi_rdata = rdata;
 
   // Trigger output
+  // A core reset clears log_nonempty at any time, so it passes two stages.
   always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      trig_sample <= 1'b0;
       mismatch_trig <= 1'b0;
     end else begin
-      mismatch_trig <= log_nonempty;
+      trig_sample <= log_nonempty;
+      mismatch_trig <= trig_sample;
     end
   end
 

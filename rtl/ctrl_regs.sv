@@ -1,9 +1,8 @@
 // Control and status registers, the schedule table and the register port's
-// path to the memories. A change of req_toggle is taken in one edge and the
-// access is carried out from the access state in a later one, so a toggle seen
-// between the clears of the two handshake ends can start nothing. A memory
-// access is a one-cycle request to the memory's owner, and the response toggle
-// follows its ack or err.
+// path to the memories. A change of req_toggle is taken in one edge, with a
+// copy of the request, and the access is carried out from the access state in
+// a later one. A memory access is a one-cycle request to the memory's owner,
+// and ack_toggle follows req_toggle once its ack or err has come.
 module ctrl_regs
   import batara_pkg::*;
 (
@@ -132,13 +131,22 @@ module ctrl_regs
     ACCESS_WAIT
   } access_state_t;
 
-  logic          access_rst_n;
+  logic          link_rst_n;
+  logic [3:0]    linked;
   access_state_t access_state;
   logic          req_seen;
   logic          mem_busy;
   logic [31:0]   staging;
 
-  assign access_rst_n = core_rst_n & axi_rst_n_core;
+  // The register port samples ack_toggle and the response, so a core reset
+  // leaves them and only the two resets together clear them. ack_toggle
+  // follows req_seen one cycle after the response is loaded, so a core reset
+  // that lands between the two can change ack_toggle only to answer a
+  // response that was complete. The port keeps its end of the handshake
+  // through a core reset, and in the fourth cycle after the reset ends
+  // req_seen and ack_toggle take its req_toggle. That drops an access that
+  // was in flight, which the port has by then answered with SLVERR.
+  assign link_rst_n = core_rst_n | axi_rst_n_core;
 
   // Request copy
   // The request is copied and its target decoded in the edge that first sees
@@ -148,6 +156,8 @@ module ctrl_regs
   logic          take_request;
   logic [7:0]    target;
   logic [10:2]   request_addr;
+  logic [31:0]   request_wdata;
+  logic [3:0]    request_wstrb;
   logic          request_write;
   logic          request_full;
   logic          in_regs;
@@ -157,7 +167,7 @@ module ctrl_regs
   logic [7:0]    word_group;
   logic [7:0]    word_index;
 
-  assign take_request = access_state == ACCESS_IDLE && req_toggle != req_seen;
+  assign take_request = linked[3] && access_state == ACCESS_IDLE && req_toggle != req_seen;
 
   assign target[MEM_DESC] = req_addr[13:11] == 3'b001;
   assign target[MEM_INJECT] = req_addr[13:10] == 4'b0100;
@@ -171,6 +181,8 @@ module ctrl_regs
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request_addr <= '0;
+      request_wdata <= 32'd0;
+      request_wstrb <= 4'd0;
       request_write <= 1'b0;
       request_full <= 1'b0;
       in_regs <= 1'b0;
@@ -181,6 +193,8 @@ module ctrl_regs
       word_index <= 8'd0;
     end else if (take_request) begin
       request_addr <= req_addr[10:2];
+      request_wdata <= req_wdata;
+      request_wstrb <= req_wstrb;
       request_write <= req_write;
       request_full <= req_wstrb == 4'b1111;
       in_regs <= req_addr[13:8] == 6'd0;
@@ -240,7 +254,7 @@ module ctrl_regs
   // Byte lanes of a register write
   logic [31:0] write_mask;
 
-  assign write_mask = {{8{req_wstrb[3]}}, {8{req_wstrb[2]}}, {8{req_wstrb[1]}}, {8{req_wstrb[0]}}};
+  assign write_mask = {{8{request_wstrb[3]}}, {8{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
 
   function automatic logic [31:0] merge(input logic [31:0] old_value,
                                         input logic [31:0] new_value,
@@ -340,49 +354,52 @@ module ctrl_regs
   end
 
   // Handshake and access state
-  always_ff @(posedge clk or negedge access_rst_n) begin
-    if (!access_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      linked <= 4'b0000;
       access_state <= ACCESS_IDLE;
       req_seen <= 1'b0;
-      ack_toggle <= 1'b0;
     end else begin
-      if (access_state == ACCESS_IDLE) begin
-        if (take_request) begin
-          req_seen <= req_toggle;
-          access_state <= ACCESS_EXEC;
-        end
+      linked <= {linked[2:0], 1'b1};
+      if (!linked[3]) begin
+        req_seen <= req_toggle;
+      end else if (take_request) begin
+        req_seen <= req_toggle;
+        access_state <= ACCESS_EXEC;
       end else if (exec) begin
         if (mem_start) begin
           access_state <= ACCESS_WAIT;
         end else if (exec_go) begin
           access_state <= ACCESS_FINISH;
         end
-      end else if (access_state == ACCESS_FINISH) begin
-        ack_toggle <= !ack_toggle;
-        access_state <= ACCESS_IDLE;
-      end else if (mem_ack || mem_err) begin
-        ack_toggle <= !ack_toggle;
+      end else if (access_state == ACCESS_FINISH || mem_ack || mem_err) begin
         access_state <= ACCESS_IDLE;
       end
     end
   end
 
-  // Response data, loaded with each change of ack_toggle
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Response toggle and data
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      ack_toggle <= 1'b0;
       ack_rdata <= 32'd0;
       ack_err <= 1'b0;
-    end else if (access_state == ACCESS_FINISH) begin
-      ack_rdata <= scalar_read | vc_read | 32'(schedule_read);
-      ack_err <= mem_refused;
-    end else if (access_state == ACCESS_WAIT && (mem_ack || mem_err)) begin
-      ack_rdata <= mem_rdata;
-      ack_err <= mem_err;
+    end else begin
+      if (linked[3] && access_state == ACCESS_IDLE) begin
+        ack_toggle <= req_seen;
+      end
+      if (access_state == ACCESS_FINISH) begin
+        ack_rdata <= scalar_read | vc_read | 32'(schedule_read);
+        ack_err <= mem_refused;
+      end else if (access_state == ACCESS_WAIT && (mem_ack || mem_err)) begin
+        ack_rdata <= mem_rdata;
+        ack_err <= mem_err;
+      end
     end
   end
 
-  // A memory access started before a register port reset still runs to its
-  // answer, and a new access waits for it, so an owner never has two.
+  // A new access waits for the answer of the last memory access, so an
+  // owner never has two
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mem_busy <= 1'b0;
@@ -402,7 +419,7 @@ module ctrl_regs
     end else begin
       mem_we <= request_write;
       mem_addr <= is_wide ? entry64 : entry32;
-      mem_wdata <= {req_wdata, in_mem[MEM_DESC] ? staging : req_wdata};
+      mem_wdata <= {request_wdata, in_mem[MEM_DESC] ? staging : request_wdata};
     end
   end
 
@@ -433,7 +450,7 @@ module ctrl_regs
     if (!core_rst_n) begin
       staging <= 32'd0;
     end else if (exec_go && stage_desc) begin
-      staging <= req_wdata;
+      staging <= request_wdata;
     end
   end
 
@@ -455,25 +472,25 @@ module ctrl_regs
       cfg_fct_interval <= 8'd0;
       inject_first <= 8'd0;
     end else if (reg_write && in_regs) begin
-      if (word_sel[REG_CTRL] && req_wstrb[0]) begin
-        cfg_tx_enable <= req_wdata[0];
-        cfg_rx_enable <= req_wdata[1];
-        cfg_ack_enable <= req_wdata[2];
+      if (word_sel[REG_CTRL] && request_wstrb[0]) begin
+        cfg_tx_enable <= request_wdata[0];
+        cfg_rx_enable <= request_wdata[1];
+        cfg_ack_enable <= request_wdata[2];
       end
       if (word_sel[REG_VC_ENABLE]) begin
-        cfg_vc_enable <= VC_COUNT'(merge(32'(cfg_vc_enable), req_wdata, write_mask));
+        cfg_vc_enable <= VC_COUNT'(merge(32'(cfg_vc_enable), request_wdata, write_mask));
       end
       if (word_sel[REG_SLOT_CYCLES]) begin
-        cfg_slot_cycles <= 16'(merge(32'(cfg_slot_cycles), req_wdata, write_mask));
+        cfg_slot_cycles <= 16'(merge(32'(cfg_slot_cycles), request_wdata, write_mask));
       end
       if (word_sel[REG_LOSS_TIMEOUT]) begin
-        cfg_loss_timeout <= 16'(merge(32'(cfg_loss_timeout), req_wdata, write_mask));
+        cfg_loss_timeout <= 16'(merge(32'(cfg_loss_timeout), request_wdata, write_mask));
       end
-      if (word_sel[REG_FCT_INTERVAL] && req_wstrb[0]) begin
-        cfg_fct_interval <= req_wdata[7:0];
+      if (word_sel[REG_FCT_INTERVAL] && request_wstrb[0]) begin
+        cfg_fct_interval <= request_wdata[7:0];
       end
-      if (word_sel[REG_INJECT_CTRL] && req_wstrb[0]) begin
-        inject_first <= req_wdata[7:0];
+      if (word_sel[REG_INJECT_CTRL] && request_wstrb[0]) begin
+        inject_first <= request_wdata[7:0];
       end
     end
   end
@@ -485,9 +502,9 @@ module ctrl_regs
       log_clear <= 1'b0;
       inject_start <= 1'b0;
     end else begin
-      stats_clear <= write_ctrl && req_wstrb[1] && req_wdata[8];
-      log_clear <= write_ctrl && req_wstrb[1] && req_wdata[9];
-      inject_start <= write_inject_ctrl && req_wstrb[1] && req_wdata[8];
+      stats_clear <= write_ctrl && request_wstrb[1] && request_wdata[8];
+      log_clear <= write_ctrl && request_wstrb[1] && request_wdata[9];
+      inject_start <= write_inject_ctrl && request_wstrb[1] && request_wdata[8];
     end
   end
 
@@ -503,14 +520,14 @@ module ctrl_regs
         cfg_rate[8*v +: 8] <= 8'd0;
         cfg_limit[8*v +: 8] <= 8'd0;
       end else if (write_qos) begin
-        if (req_wstrb[0]) begin
-          cfg_priority[3*v +: 3] <= req_wdata[2:0];
+        if (request_wstrb[0]) begin
+          cfg_priority[3*v +: 3] <= request_wdata[2:0];
         end
-        if (req_wstrb[1]) begin
-          cfg_rate[8*v +: 8] <= req_wdata[15:8];
+        if (request_wstrb[1]) begin
+          cfg_rate[8*v +: 8] <= request_wdata[15:8];
         end
-        if (req_wstrb[2]) begin
-          cfg_limit[8*v +: 8] <= req_wdata[23:16];
+        if (request_wstrb[2]) begin
+          cfg_limit[8*v +: 8] <= request_wdata[23:16];
         end
       end
     end
@@ -525,8 +542,8 @@ module ctrl_regs
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_schedule[VC_COUNT*n +: VC_COUNT] <= '0;
-      end else if (write_slot && req_wstrb[0]) begin
-        cfg_schedule[VC_COUNT*n +: VC_COUNT] <= req_wdata[VC_COUNT-1:0];
+      end else if (write_slot && request_wstrb[0]) begin
+        cfg_schedule[VC_COUNT*n +: VC_COUNT] <= request_wdata[VC_COUNT-1:0];
       end
     end
   end

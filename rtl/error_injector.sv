@@ -1,6 +1,7 @@
 // Error injector and transmit output stage.
-// The current injection entry and the next one are read ahead, so a new entry
-// takes over in the beat after the last one found its frame. The target word
+// The current injection entry and the two after it are read ahead, with up to
+// two table reads in flight, so a new entry takes over in the beat after the
+// last one found its frame even when frames of four words follow each other. The target word
 // is found one stage early and corrupted on the way into the output register.
 // tx_ready goes into one flip-flop and nothing else. The whole pipeline moves
 // on that registered ready, and the pins show the output register after a
@@ -68,22 +69,30 @@ module error_injector
 
   logic               next_valid;
   logic [28:0]        next_entry;
+  logic               later_valid;
+  logic [28:0]        later_entry;
 
-  logic               fetch_pending;
-  logic               fetch_stale;
   logic               fetch_stop;
   logic [7:0]         fetch_index;
   logic               fetch_issue;
 
-  assign fetch_issue = running & ~fetch_pending & ~fetch_stop & ~next_valid;
-
-  // Table reads return three cycles after the request
+  // Table reads return three cycles after the request. A start marks the
+  // table reads in flight as stale.
   logic [2:0] read_valid;
   logic [2:0] read_axi;
+  logic [2:0] read_stale;
+  logic [2:0] read_fetch;
   logic       write_done;
   logic       arrival;
+  logic [2:0] held;
 
-  assign arrival = read_valid[2] & ~read_axi[2] & ~fetch_stale;
+  assign read_fetch = read_valid & ~read_axi & ~read_stale;
+  assign arrival = read_fetch[2];
+
+  // Entries held or on their way: three at most
+  assign held = {2'd0, cur_valid} + {2'd0, next_valid} + {2'd0, later_valid}
+                + {2'd0, read_fetch[0]} + {2'd0, read_fetch[1]} + {2'd0, read_fetch[2]};
+  assign fetch_issue = running & ~fetch_stop & (held < 3'd3);
 
   // Target search, one position after the other. The words left to the
   // target come with flags for zero and one left, and a beat has two
@@ -261,6 +270,8 @@ module error_injector
     end
   end
 
+  // Read-ahead queue. A start empties it, a consumed entry moves it up by one,
+  // and a returning read fills its first free place.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_index <= 8'd0;
@@ -271,47 +282,56 @@ module error_injector
       cur_mask <= 8'd0;
       next_valid <= 1'b0;
       next_entry <= 29'd0;
+      later_valid <= 1'b0;
+      later_entry <= 29'd0;
     end else if (inject_start) begin
       entry_index <= inject_first;
       next_valid <= 1'b0;
+      later_valid <= 1'b0;
     end else if (consumed) begin
       entry_index <= entry_index + 8'd1;
       {cur_mask, cur_vc} <= next_valid ? {next_entry[28:21], next_entry[4:2]} : {ram_rdata[31:24], ram_rdata[4:2]};
       cur_start <= queued_start;
       cur_start_zero <= (queued_start == 9'd0);
       cur_start_one <= (queued_start == 9'd1);
-      next_valid <= 1'b0;
+      if (later_valid) begin
+        next_entry <= later_entry;
+      end else begin
+        next_entry <= {ram_rdata[31:8], ram_rdata[4:0]};
+      end
+      next_valid <= later_valid | (next_valid & arrival);
+      later_valid <= later_valid & arrival;
+      later_entry <= {ram_rdata[31:8], ram_rdata[4:0]};
     end else if (arrival && !cur_valid) begin
       {cur_mask, cur_vc} <= {ram_rdata[31:24], ram_rdata[4:2]};
       cur_start <= ram_start;
       cur_start_zero <= (ram_start == 9'd0);
       cur_start_one <= (ram_start == 9'd1);
-    end else if (arrival) begin
+    end else if (arrival && !next_valid) begin
       next_valid <= 1'b1;
       next_entry <= {ram_rdata[31:8], ram_rdata[4:0]};
+    end else if (arrival) begin
+      later_valid <= 1'b1;
+      later_entry <= {ram_rdata[31:8], ram_rdata[4:0]};
     end
   end
 
+  // Table reads for the queue, one a cycle, with the address counted at the
+  // request. A stop entry or the last entry ends them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_pending <= 1'b0;
-      fetch_stale <= 1'b0;
       fetch_stop <= 1'b1;
       fetch_index <= 8'd0;
     end else if (inject_start) begin
-      fetch_pending <= fetch_pending & ~(read_valid[2] & ~read_axi[2]);
-      fetch_stale <= fetch_pending & ~(read_valid[2] & ~read_axi[2]);
       fetch_stop <= 1'b0;
       fetch_index <= inject_first;
-    end else if (read_valid[2] && !read_axi[2]) begin
-      fetch_pending <= 1'b0;
-      fetch_stale <= 1'b0;
-      if (!fetch_stale) begin
+    end else begin
+      if (fetch_issue) begin
         fetch_index <= fetch_index + 8'd1;
-        fetch_stop <= (fetch_index == 8'd255) || (ram_rdata[1:0] == KIND_STOP);
       end
-    end else if (fetch_issue) begin
-      fetch_pending <= 1'b1;
+      if ((fetch_issue && fetch_index == 8'd255) || (arrival && ram_rdata[1:0] == KIND_STOP)) begin
+        fetch_stop <= 1'b1;
+      end
     end
   end
 
@@ -349,10 +369,12 @@ module error_injector
     if (!rst_n) begin
       read_valid <= 3'd0;
       read_axi <= 3'd0;
+      read_stale <= 3'd0;
       write_done <= 1'b0;
     end else begin
       read_valid <= {read_valid[1:0], fetch_issue | (axi_issue & ~axi_we)};
       read_axi <= {read_axi[1:0], ~fetch_issue};
+      read_stale <= {read_stale[1:0] | {2{inject_start}}, inject_start};
       write_done <= axi_issue & axi_we;
     end
   end

@@ -179,9 +179,10 @@ module qos_scheduler
 
   // Acknowledge and flow-control requests, worked out both for a moving
   // pipeline (this cycle's control grants sent) and for a stalled one. The
-  // FCT counter keeps a flag for reaching FCT_INTERVAL, and both that flag
-  // and fct_on are registered from the configuration, so a new interval
-  // takes effect one cycle after it is written.
+  // FCT counter keeps a flag for reaching FCT_INTERVAL, registered from the
+  // configuration, so a new interval takes effect one cycle after it is
+  // written. fct_on follows the live value, so that nothing is counted or
+  // asked for once the interval is 0.
   logic [REQUESTS-1:0] sent;
   logic [VC_COUNT-1:0] ack_pending;
   logic [7:0]          ack_seq [VC_COUNT];
@@ -197,6 +198,7 @@ module qos_scheduler
   logic [REQUESTS-1:0] requests_held;
   logic [7:0]          fct_last;
 
+  assign fct_on = cfg_fct_interval != 8'd0;
   assign fct_last = cfg_fct_interval - 8'd1;
   assign sent = (first_onehot & {REQUESTS{first_ok}}) | (second_onehot & {REQUESTS{second_ok}});
 
@@ -232,7 +234,6 @@ module qos_scheduler
     if (!rst_n) begin
       ack_pending <= '0;
       fct_full <= '0;
-      fct_on <= 1'b0;
       for (int v = 0; v < VC_COUNT; v++) begin
         ack_seq[v] <= 8'd0;
         fct_count[v] <= 8'd0;
@@ -240,7 +241,6 @@ module qos_scheduler
       end
     end else begin
       ack_pending <= advance ? ack_moved : ack_held;
-      fct_on <= (cfg_fct_interval != 8'd0);
       for (int v = 0; v < VC_COUNT; v++) begin
         logic       accept;
         logic [7:0] count;

@@ -208,13 +208,9 @@ module rx_path
   logic [VC_COUNT-1:0] accept;
   logic [7:0]          accept_seq [VC_COUNT];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timeout_on <= 1'b0;
-    end else begin
-      timeout_on <= cfg_loss_timeout != 16'd0;
-    end
-  end
+  // Taken from the live value, so that the checkers never see a time-out of 0
+  // with the time-out still on
+  assign timeout_on = cfg_loss_timeout != 16'd0;
 
   for (genvar v = 0; v < VC_COUNT; v++) begin : g_vc
     assign checker_enable[v] = busy[v] || vc_next_start[v] || vc_next_close[v] || vc_close[v] || record_load[v]

@@ -245,13 +245,17 @@ module vc_checker
     end
   end
 
-  // Loss time-out. The quiet count restarts at every end word of the VC and
-  // while no number is open, and counts the other cycles. Once it reaches
-  // LOSS_TIMEOUT, the sweep takes the next transmit number as its limit and
-  // declares lost one open number at a time. A step waits for a cycle in
-  // which the window has not just moved, so that the shift and the count
-  // of open numbers it uses are current, and it is held off around the
-  // VC's start and end words, so that the class above is never stale.
+  // Loss time-out. The quiet count restarts at every end word of the VC,
+  // when a sweep starts or ends, and while no number is open, and counts the
+  // other cycles. Restarting it at the end of a sweep matters because the
+  // numbers sent during the sweep are still open, and a count left at the
+  // time-out would start another sweep at once with the live transmit
+  // number as its limit. Once the count reaches LOSS_TIMEOUT, the sweep takes
+  // the next transmit number as its limit and declares lost one open number
+  // at a time. A step waits for a cycle in which the window has not just
+  // moved, so that the shift and the count of open numbers it uses are
+  // current, and it is held off around the VC's start and end words, so
+  // that the class above is never stale.
   logic        outstanding;
   logic        waiting_q;
   logic [15:0] quiet_q;
@@ -261,13 +265,15 @@ module vc_checker
   logic        left;
   logic        left_q;
   logic        start_sweep;
+  logic        end_sweep;
 
   assign outstanding = outstanding_count != 8'd0 && !outstanding_count[7];
   assign left_count = (sweeping_q ? limit_q : tx_seq) + minus_expected_q;
   assign left = left_count != 8'd0 && !left_count[7];
 
   assign start_sweep = timeout_on && !sweeping_q && waiting_q && quiet_q >= loss_timeout;
-  assign sweep = sweeping_q && left_q && !moved_q && !start && !next_close && !close;
+  assign end_sweep = sweeping_q && (close || !timeout_on || !left);
+  assign sweep = timeout_on && sweeping_q && left_q && !moved_q && !start && !next_close && !close;
   assign busy = outstanding || waiting_q || sweeping_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,7 +285,7 @@ module vc_checker
       left_q <= 1'b0;
     end else begin
       waiting_q <= outstanding;
-      if (close || !waiting_q) begin
+      if (close || !waiting_q || start_sweep || end_sweep) begin
         quiet_q <= 16'd0;
       end else if (quiet_q != 16'hFFFF) begin
         quiet_q <= quiet_q + 16'd1;
