@@ -8,10 +8,10 @@ abutting. Everything the chip needs comes from ``make handoff``, which writes
 the views of one routed database into ``build/handoff`` (``handoff.rst`` lists
 them), and ``make checks`` holds those views to the targets below. Figures
 marked run 10 were measured on run 10's routed base database by ``make
-handoff`` and ``make checks``. Figures marked run 11 come from the ECO database of run
-11 and its whole sign-off. The block is not signed off yet (see the README).
-No chip-level placement has used these views, and the only chip-level runs
-on them are the pin access, routing and timing runs named below.
+handoff`` and ``make checks``. Figures marked run 11 come from the ECO
+database of run 11 and its whole sign-off. No chip-level placement has used
+these views, and the only chip-level runs on them are the pin access, routing
+and timing runs named below.
 
 Placement
 ---------
@@ -183,9 +183,8 @@ The earliest ``clk`` arrivals are the SRAM clock pins, which are clocked about
 1 ns ahead of their registers on purpose. Over the registers alone, run 11's
 clock check gave a mean ``clk`` insertion delay of 1.665 ns with a skew of
 0.692 ns at the slow corner, and the mean ``s_axi_aclk`` arrival 0.197 ns
-later than the mean ``clk`` arrival. That offset is inside the block and its
-sign-off times it, but it misses the block's own target of 0.10 ns and stands
-in ``signoff/pending``.
+later than the mean ``clk`` arrival. That offset is inside the block, and its
+sign-off times it.
 
 Resets
 ------

@@ -145,6 +145,11 @@ has K flags ``0001``: byte 0 is a K code, and bytes 1 to 3 are data.
      - frames granted
      - 0
 
+The table gives the words as they are sent. The receiver knows a control
+word by its K flags and byte 0 alone. It does not check bytes 1 to 3 of an
+idle word, byte 2 of an ACK or FCT word, or byte 3 of any control word. Byte 3
+of a SOF word is covered by the CRC.
+
 A word is counted for throughput if it is a frame word or a control word (ACK
 or FCT). Idle words are not counted.
 
@@ -156,7 +161,8 @@ EOF word, so ``L + 3`` words in all. The words of a frame are sent in
 consecutive word positions, and a frame can begin in either word of a beat. The
 time-stamp word is a data word holding the low 32 bits of the time base in the
 cycle in which the scheduler granted the frame. The time base counts ``clk``
-cycles from the end of the core reset, starting at 0.
+cycles from the end of the core reset, which is the second rising edge of
+``clk`` after ``rst_n`` rises, starting at 0.
 
 The CRC is CRC-16/CCITT (polynomial ``0x1021``, initial value ``0xFFFF``, no
 final inversion, no reflection). It covers the 32 data bits of the SOF word,
@@ -187,7 +193,8 @@ Transmit operation
 Each VC runs a list of up to 32 descriptors from the descriptor memory. A VC
 starts at its descriptor 0 when its bit in ``VC_ENABLE`` rises while
 ``CTRL.tx_enable`` is 1, and it stops at the first descriptor with a frame count
-of zero.
+of zero. After descriptor 31 a list goes on at descriptor 0. When
+``CTRL.tx_enable`` is set again, each enabled VC goes on where it stopped.
 
 .. list-table:: Descriptor (64 bits)
    :header-rows: 1
@@ -213,7 +220,9 @@ of zero.
    * - bits
      - field
    * - 31:0
-     - seed of the frame's payload
+     - seed of the frame's payload: its first word when counting, and its
+       PRBS-31 start state otherwise (bit 31 0, a zero state as
+       ``0x7FFFFFFF``)
    * - 39:32
      - payload length ``L``
    * - 47:40
@@ -241,18 +250,21 @@ has a frame ready, is allowed by the current schedule slot and is not held.
   that a returning frame can still need.
 * Schedule: ``SLOT_CYCLES`` gives the length of a schedule slot in cycles. The
   slot number counts 0 to 63 and wraps, and a VC is allowed in slot ``n`` when
-  its bit in ``SCHEDULE[n]`` is set. A slot's mask applies to grants from the
-  third cycle of the slot on. With ``SLOT_CYCLES`` at 0 every VC is allowed in
-  every cycle.
+  its bit in ``SCHEDULE[n]`` is set. With ``SLOT_CYCLES`` at 0 every VC is
+  allowed in every cycle, and slot 0 begins in the cycle in which a nonzero
+  value takes effect. A grant follows the mask of the slot that was current
+  three cycles before it, whatever ``SLOT_CYCLES`` is. With slots of 4
+  cycles, for example, a slot's mask applies to grants from its fourth cycle
+  to the third cycle of the next slot.
 * Reserved bandwidth: each VC has a credit that grows by ``rate`` / 256 words
   per cycle on average (in steps every 8 cycles) up to ``limit`` words, and
   falls by a frame's word count at its grant, to no less than -512 words. A VC
   with a positive credit is in profile, judged on a credit up to 3 cycles
   old.
-* Order: pending control words first, ACK before FCT and the lowest VC first.
-  Then eligible VCs in profile, then the other eligible VCs. Within each group
-  the highest priority wins, and VCs of equal priority take turns in round
-  robin.
+* Order: pending control words first, ACK before FCT and the lowest VC first,
+  with at most one FCT of a VC in a beat. Then eligible VCs in profile, then
+  the other eligible VCs. Within each group the larger priority value wins,
+  and VCs of equal priority take turns in round robin.
 
 The scheduler picks its candidates from ``VC_ENABLE`` and
 ``CTRL.tx_enable`` as they were one cycle earlier, and a grant also checks
@@ -265,9 +277,14 @@ whether ``CTRL.tx_enable`` is 1 or not. The receive side asks for an ACK for eve
 frame that it accepts (in order or reordered, with a good CRC) while
 ``CTRL.ack_enable`` is 1, carrying that frame's sequence number. Several
 requests for one VC before the ACK is sent give one ACK with the latest
-number. It asks for an FCT after every ``FCT_INTERVAL`` accepted frames of a
-VC (never while ``FCT_INTERVAL`` is 0), carrying ``FCT_INTERVAL``. Up to
-three FCTs per VC can wait, and a fourth request is dropped.
+number.
+
+Each VC counts its accepted frames since its last FCT request. The accepted
+frame that brings the count to ``FCT_INTERVAL`` or beyond asks for an FCT.
+The count goes on across a change of ``FCT_INTERVAL``, and nothing is counted
+while it is 0. An FCT carries ``FCT_INTERVAL`` as it stands when the FCT is
+granted, and FCTs are asked for whatever ``CTRL.ack_enable`` is. Up to three
+FCTs per VC can wait, and a fourth request is dropped.
 
 The stream has no idle word while any VC is eligible, because a frame is
 granted when at most one word of earlier frames is still ahead of its SOF word
@@ -286,28 +303,36 @@ The transmit stream carries 2.000 counted words per cycle in which
 every descriptor lasts at least 8 cycles of the stream, that is, its frame
 count times ``L + 3`` is at least 16 words. A shorter descriptor leaves the
 VC's generator waiting for its next descriptor and may leave idle words when
-that VC is the only eligible one. A single VC of minimum frames is held at 48 frames
-ahead of its checker, and 48 frames of 4 words take 96 cycles. Part of that
-is spent in the transmit pipeline and the checker, so it keeps full rate
-while the loop delay from its EOF on ``tx_data`` to the same EOF on
-``rx_data`` is at most 88 cycles. Above that it sends 48 frames per round
-trip.
+that VC is the only eligible one.
+
+A single VC of minimum frames is held at 48 frames ahead of its checker, and
+48 frames of 4 words take 96 cycles. It keeps full rate while the loop delay
+from its EOF on ``tx_data`` to the same EOF on ``rx_data`` is at most 82
+cycles. Above that it sends 48 frames in the loop delay plus about 14 cycles
+(about 0.33 frames per cycle at a loop delay of 133 cycles).
 
 Receive operation
 -----------------
 
 The receiver finds SOF and EOF words in either word of a beat. A frame is the
-words from a SOF word to the next EOF word. Words outside a frame that are not
-idle, ACK or FCT words, a SOF inside a frame, and a frame of fewer than four
-words are framing errors. A SOF inside a frame ends the open frame without a
-check and starts a new one. A SOF, ACK or FCT word that names a VC of
-``VC_COUNT`` or more is a framing error, and the words up to the next EOF are
-discarded. While ``CTRL.rx_enable`` is 0, beats are taken and discarded, and
-the framing state is held.
+words from a SOF word to the next EOF word, and a frame of four words or more
+is checked at its EOF. Words outside a frame that are not idle, ACK or FCT
+words, and a SOF inside a frame, are framing errors. A SOF inside a frame ends
+the open frame without a check and starts a new one. A frame of fewer than
+four words that an EOF ends is a framing error and is not checked. While
+``CTRL.rx_enable`` is 0, beats are taken and discarded, and the framing state
+is held.
+
+A SOF, ACK or FCT word that names a VC of ``VC_COUNT`` or more is a framing
+error. After such a SOF the words up to the next EOF or SOF are discarded, and
+a SOF that ends the discard is a further framing error and starts its frame.
+A discarded frame that an EOF ends within four words is a framing error as
+well, besides the error of its SOF. A frame that a SOF ends counts only the
+error of that SOF. After such an ACK or FCT word nothing is discarded.
 
 Each VC's checker keeps an expected number ``E``, the lowest sequence number
 not yet received or declared lost, and a window of 64 numbers from ``E - 16``
-to ``E + 47``. Every frame gets exactly one class when its EOF arrives, with
+to ``E + 47``. Every checked frame gets exactly one class at its EOF, with
 ``d = (seq - E) mod 256`` taken from -128 to 127:
 
 .. list-table::
@@ -338,7 +363,9 @@ to ``E + 47``. Every frame gets exactly one class when its EOF arrives, with
 When ``E`` is received, ``E`` moves past every number that has been received.
 
 A number that has not been sent yet is one at or beyond the VC's next
-transmit sequence number, so ``E`` never passes the transmit side.
+transmit sequence number, so ``E`` never passes the transmit side. The class
+of a frame whose number is granted within 10 cycles after its EOF is taken on
+``rx_data`` is free.
 
 A frame that fails its CRC is counted as a CRC error, and never as stale or
 as a length error. Its number stays open and is later declared lost. A number is declared lost in two ways:
@@ -347,27 +374,31 @@ as a length error. Its number stays open and is later declared lost. A number is
   declares ``E`` lost, and ``E`` then moves past every received number. One
   loss is closed for each such frame.
 * Time-out: each VC has a time-out counter. It restarts at every EOF of the
-  VC (with a good or a bad CRC) and in every cycle in which the VC has no
-  open number, that is, no number that has been sent but has neither
-  returned nor been declared lost, and it counts every other cycle. When it
-  reaches ``LOSS_TIMEOUT``, the checker declares lost every open number from
-  ``E`` up to the VC's next transmit sequence number as it was at that
-  moment, one number per cycle at most (a step pauses around the VC's SOF
-  and EOF words). An arriving EOF of the VC stops this.
+  VC, whatever the frame's length or CRC, when a sweep starts or ends, and in
+  every cycle in which the VC has no open number, that is, no number that has
+  been sent but has neither returned nor been declared lost. It counts up in
+  all other cycles. When it reaches ``LOSS_TIMEOUT``, a sweep starts, and the
+  checker declares lost every open number from ``E`` up to the VC's next
+  transmit sequence number as it was at that moment, one number every two to
+  four cycles. An arriving EOF of the VC ends the sweep. If an EOF and a
+  sweep step fall in the same cycle, the EOF goes first.
+
+A write of ``LOSS_TIMEOUT`` does not restart the counter, and a count at or
+above the new value starts the sweep at once. ``LOSS_TIMEOUT`` at 0 disables
+the time-out, and writing 0 ends a sweep under way and declares nothing lost.
+The counter runs while ``CTRL.rx_enable`` is 0.
 
 So a single lost frame is closed once frame ``E + 32`` arrives, which the
 scheduler can always send, and a burst of losses at the end of a run is closed
-by the time-out. ``LOSS_TIMEOUT`` at 0 disables the time-out, and a VC can
-then stay held for good after a burst (for example ``E`` and the frames 32 to
-47 ahead of it all lost).
+by the time-out. With the time-out disabled a VC can stay held for good after
+a burst (for example ``E`` and the frames 32 to 47 ahead of it all lost).
 
-Only a frame that is classed reordered declares a loss by distance. A frame
-that fails its CRC moves nothing, but its EOF stops a time-out sweep. If an
-EOF and a sweep step fall in the same cycle, the EOF goes first. After the
-core reset every number behind ``E`` counts as declared lost. The window
-assumes that the device under test never delivers a frame more than 208
-frames of its VC after it was sent (256 less the 48 ahead), beyond which a
-sequence number would be taken for a newer one.
+Only a frame that is classed reordered declares a loss by distance, and a
+frame that fails its CRC moves nothing. After the core reset every number
+behind ``E`` counts as declared lost. The window assumes that the device under
+test never delivers a frame more than 208 frames of its VC after it was sent
+(256 less the 48 ahead), beyond which a sequence number would be taken for a
+newer one.
 
 Payload check
 .............
@@ -376,11 +407,14 @@ At the SOF word the checker reads the record at ``(VC, seq mod 64)``. If the
 record's sequence number differs from the frame's, the frame is counted as a
 stale record and its payload is not compared. Otherwise the checker
 regenerates the payload from the record's seed and pattern and compares each
-received payload word (data and K flags) with the expected word. A frame whose
-payload length differs from the record's length is counted as a length error.
-Words beyond the record's length are counted as mismatching. A CRC error
-frame's payload is compared like any other, but stale records and length
-errors are counted only for frames with a good CRC. If the transmit side's
+received payload word (data and K flags) with the expected word. Frame words
+are counted (receive counter 9) and payload words compared as they arrive,
+also in frames that are not checked at their end. A frame whose payload
+length differs from the record's length is counted as a length error. Words
+beyond the record's length are counted as mismatching, and for such a word
+the expected word continues the record's pattern. A CRC error frame's payload
+is compared like any other, but stale records and length errors are counted
+only for frames with a good CRC. If the transmit side's
 record write queue is full when a SOF arrives, the write takes the memory
 and that frame is counted as a stale record. The queue holds four writes,
 and traffic within the stated rules does not fill it.
@@ -421,7 +455,7 @@ arriving in the cycle of the clear is lost.
    * - 47:40
      - sequence number
    * - 55:48
-     - payload word index (0 for the first payload word)
+     - payload word index (0 for the first payload word, 255 from word 255 on)
    * - 56
      - the beat's other payload word mismatched as well
    * - 63:57
@@ -453,15 +487,18 @@ at an entry whose kind is 0 or after entry 255.
    * - 23:16
      - word: payload word index (kind 1) or frame word index (kind 2)
    * - 31:24
-     - XOR mask applied to data byte 0 of the chosen word
+     - XOR mask, applied to data byte 0 of the chosen word (kind 3: byte 1 of
+       the EOF word, CRC bits 7:0)
 
 Kind 1 corrupts payload word ``word`` of the target frame (nothing if the frame
 is shorter). Kind 2 corrupts word ``word`` of the frame counting from the SOF
 word as 0, and also inverts that word's K flag 0, so a SOF or EOF word stops
-being one. Kind 3 corrupts the CRC byte 1 of the EOF word. The CRC is computed
-before corruption, so kinds 1 and 3 both give a CRC error at the receiver
-unless the mask is 0. Frames pass the injector in their transmit order, and the
-count of passed frames starts when the entry becomes current.
+being one. Kind 3 corrupts byte 1 of the EOF word (CRC bits 7:0) and does not
+use the word field. The CRC is computed before corruption, so kinds 1 and 3
+both give a CRC error at the receiver unless the mask is 0. Frames pass the
+injector in their transmit order. An entry counts the frames of its VC from
+the one after the previous entry's target, and the first entry from the
+start.
 
 Statistics
 ----------
@@ -497,13 +534,15 @@ event from the first cycle after it. Counters that no event drives read 0.
    * - 6
      - CRC injections
    * - 7
-     - cycles held by the window
+     - cycles held by the window while the VC is enabled, ``CTRL.tx_enable``
+       is 1 and it has a frame ready
 
-Transmit index 128 counts idle words sent and 129 the cycles with
-``tx_valid`` high and ``tx_ready`` low. Transmit words are counted as they
-enter the output register, so a count can run up to two beats ahead of the
-pins. ACK and FCT words count for the VC they
-name.
+Counters 4 to 6 count the entries applied to a frame, including those with a
+mask of 0. An entry whose word lies beyond its frame is not counted. Transmit
+index 128 counts idle words sent and 129 the cycles with ``tx_valid`` high and
+``tx_ready`` low. Transmit words are counted as they enter the output
+register, so a count can run up to two beats ahead of the pins. ACK and FCT
+words count for the VC they name.
 
 .. list-table:: Receive statistics
    :header-rows: 1
@@ -540,8 +579,9 @@ Receive index 128 counts framing errors and 129 idle words received.
 Register port
 -------------
 
-The AXI4-Lite port serves one access at a time. A write is taken when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and
+The AXI4-Lite port serves one access at a time, and takes the next access
+only after the response of the last one has been taken. A write is taken when
+both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and
 ``s_axi_wready`` rise together in the next cycle. Reads and writes that are
 offered together are taken in turn, the read first after a write and the
 write first after a read or a reset. Addresses are
@@ -579,6 +619,8 @@ Unmapped addresses read 0 and answer OKAY, and writes to them are ignored.
 A 64-bit entry takes two words, the low half at the lower address. A write to
 the low half is held in a staging register, and a write to the high half
 writes both halves to the memory. Each read of either half reads the memory.
+There is one staging register, used by the descriptor memory. A core reset
+clears it to 0, and a register-port reset keeps it.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -602,7 +644,7 @@ writes both halves to the memory. Each read of either half reads the memory.
    * - ``0x00C``
      - ``STATUS``
      - RO
-     - 0 transmit busy, 1 transmit stopped, 2 log frozen, 3 ``stats_busy``, 4 injector running
+     - 0 transmit busy (a frame word is in the transmit pipeline, or ``CTRL.tx_enable`` is 1 and an enabled VC's list has not ended), 1 transmit stopped, 2 log frozen, 3 ``stats_busy``, 4 injector running
    * - ``0x010``
      - ``VC_ENABLE``
      - RW

@@ -244,7 +244,8 @@ What the models leave out
   and, in the pipeline, its start and end beats.
 * Frames of more than four words are covered only as longer gaps between
   start and end words, and time is not counted, so ``LOSS_TIMEOUT`` takes
-  every value, including values shorter than the loop.
+  every value, including values shorter than the loop. Frames of fewer than
+  four words are not modelled.
 * Frames older than the lifetime, which alias (see Sizes).
 * Resets and the register port, apart from the enable of a VC.
 * The malformed-stream run has no time-out, no liveness check and no frames
@@ -355,7 +356,8 @@ state them.
   to 16 behind is late, never unclassified.
 * A frame that fails its CRC moves nothing, but its end word stops the sweep
   and restarts the loss timer like any checked end word. A frame of fewer than
-  four words, or one ended by a start word, is not checked and stops nothing.
+  four words is not checked, but its end word stops the sweep and restarts the
+  loss timer like any end word. A frame ended by a start word stops nothing.
 * An end word of the VC and a sweep step in the same cycle: the end word is
   checked and the sweep stops.
 * When ``E`` moves, the window bit of every number that leaves the window

@@ -110,6 +110,11 @@ pins.
    * - 5
      - output register drives ``tx_data`` (injection applied on the way in)
 
+Ahead of cycle 0 the scheduler works in two registered steps. It registers
+the set of eligible VCs that tie on profile and priority, and then the
+candidate that round robin picks from that set. The hold of each VC is
+registered as well, and it counts a frame granted in the same cycle.
+
 The SOF word reaches the pins in cycle 5, two cycles inside the limit of 7.
 ``tx_ready`` is registered at the port, and a skid buffer at the output takes
 the one beat that is already on its way when ``tx_ready`` falls. Each stalled
@@ -143,8 +148,10 @@ number is 48 or more ahead of its checker's expected number ``E``. Records of
 still be classified, which is what the window of 16 behind and 48 ahead needs.
 
 At full rate a VC of minimum frames sends a frame every two cycles, so the 48
-frames that the hold allows last 96 cycles. A loop delay under 96 cycles keeps
-full rate. Above it the VC runs at 48 frames per loop delay.
+frames that the hold allows last 96 cycles. A loop delay up to 82 cycles keeps
+full rate, because the transmit pipeline, the checker and the scheduler's hold
+decision take the other 14 cycles. Above it the VC sends 48 frames in the loop
+delay plus about 14 cycles.
 
 Losses
 ......
