@@ -203,14 +203,14 @@ Release needs no timing at the pins, because each domain resynchronizes it.
    * - ``rst_n``
      - The streams stop at once with ``tx_valid`` and ``rx_ready`` low, and the
        core returns to its reset state. The memories keep their contents. The
-       register port stays in service but holds ``awready``, ``wready`` and
-       ``arready`` low during the reset and for 4 ``s_axi_aclk`` cycles after
-       it, and answers an access in flight with SLVERR.
+       register port stays in service, holds ``awready``, ``wready`` and
+       ``arready`` low from the third ``s_axi_aclk`` edge after ``rst_n``
+       falls to the sixth after it rises, and answers an access in flight
+       with SLVERR.
    * - ``s_axi_aresetn``
      - The register port's outputs go idle and ``mismatch_trig`` goes low. The
-       core keeps its configuration and its traffic. An access the core has
-       started completes there and its response is dropped, and one it has not
-       started is dropped whole.
+       core keeps its configuration and its traffic. An access that the port
+       had taken completes in the core, and its response is dropped.
 
 Neither reset can make the other side perform or replay an access.
 ``interface.rst`` (section Resets) gives the exact behaviour.

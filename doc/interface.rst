@@ -462,7 +462,7 @@ arriving in the cycle of the clear is lost.
      - 0
 
 ``mismatch_trig`` is high while the log holds at least one entry. It changes
-on ``s_axi_aclk`` and follows a new entry within 4 ``clk`` cycles.
+on ``s_axi_aclk`` and follows a new entry within 6 ``clk`` cycles.
 
 Error injection
 ...............
@@ -761,23 +761,30 @@ Resets
 ``rst_n`` and ``s_axi_aresetn`` are asserted asynchronously and released
 through two-flop synchronizers in their own clock domain. Each reset is also
 synchronized into the other domain. ``test_mode`` bypasses every synchronizer.
+Edges below are rising edges of ``s_axi_aclk``, counted from the reset pin's
+change, so the first edge is the first one after it.
 
 * Core reset alone: the transmit and receive streams stop at once, with
   ``tx_valid`` and ``rx_ready`` low, and every register, counter accumulator
   and state of the core returns to its reset value. The memories keep their
-  contents. The AXI port stays in service but holds ``awready``, ``wready`` and
-  ``arready`` low while the core is in reset and for 4 ``s_axi_aclk`` cycles
-  after. An access that was in flight when the core reset asserted is answered
-  with SLVERR. If its memory write had already reached the macro, the entry
-  holds the new word, and otherwise the old one. No other entry is changed.
-* Register port reset alone: the AXI outputs go idle (``bvalid``, ``rvalid``
-  low, ``*ready`` low) and ``mismatch_trig`` goes low. The core keeps its
-  configuration and its traffic. An access that the core has started (its
-  register or memory write issued, or its read issued) completes in the core,
-  and its response is dropped. One that it has not started is dropped whole.
-  The first access after the reset is served normally, whatever number of
-  accesses came before.
+  contents. The AXI port stays in service. ``awready``, ``wready`` and
+  ``arready`` are low from the third edge after ``rst_n`` falls until the
+  sixth edge after it rises. An access offered before that sixth edge sees
+  its ready rise there and is taken at the seventh. An access that the port
+  took before the third edge and the core had not completed when the reset
+  asserted is answered with SLVERR. If its memory write had already reached
+  the macro, the entry holds the new word, and otherwise the old one. No
+  other entry is changed.
+* Register port reset alone: the AXI outputs go idle at once (``bvalid``,
+  ``rvalid`` and the readies low) and ``mismatch_trig`` goes low. The core
+  keeps its configuration and its traffic. An access that the port took
+  before the reset runs to its end in the core with the data that was
+  written, and its response is dropped. The readies can rise again from the
+  sixth edge after ``s_axi_aresetn`` rises, once that access has ended in the
+  core, and the first access after the reset is served normally, whatever
+  number of accesses came before.
 * Neither reset can make the other side perform an access, and neither replays
-  the last access. Each side clears its end of the request and response
-  handshake when either reset asserts, and acts on the handshake only after
-  both ends have been cleared and both resets have ended.
+  the last access. The port's request registers, and the core's response
+  toggle and data, are cleared only while both resets are asserted. After a
+  core reset the core takes the port's request toggle as seen before it acts
+  on any request, which drops the access that was in flight.

@@ -59,20 +59,35 @@ synchronizer in its own domain. Each is also synchronized into the other
 domain, which gives four synchronizers: ``u_core_reset``, ``u_axi_reset``,
 ``u_axi_reset_core`` and ``u_core_reset_axi``. ``test_mode`` bypasses all four.
 
-The handshake between the domains is where a reset of one side can do harm.
-After an odd number of accesses both toggles are 1. If one side's end were
-cleared while the other's is not, the other side would see a change and act on
-it, which either invents an access or replays the last one. We clear both
-ends together. ``axil_port`` clears ``req_toggle`` and its copy of the response
-toggle on either reset, and ``ctrl_regs`` clears its copy of the request
-toggle, ``ack_toggle`` and its access state on either reset. Both clears come
-from the same pin through synchronizers that assert asynchronously, so they
-fall within one core cycle of each other. ``ctrl_regs`` never acts in the
-edge in which it first sees a new request. A register or memory write happens
-one or more cycles later, from its access state, and the same resets clear
-that state. So an edge that falls between the two clears can start nothing,
-and a flip-flop that samples the request toggle in that window is cleared
-before anything reads it.
+The handshake between the domains is where a reset can do harm. A
+flip-flop that samples one that another reset tree clears asynchronously to
+its own clock can catch the clear at its edge, go metastable, or take half of
+a change. So every flip-flop that the other domain samples changes only on
+its own clock edge while either domain runs, and each side learns of the
+other's reset only through two flip-flops.
+
+``axil_port`` keeps ``req_toggle`` and the request registers through either
+reset alone, and only the two resets together clear them. They change only
+when an access is accepted, so the core never sees a request that the port
+did not hand over, and an access that the port accepted runs to its end in
+the core even if the register port is reset. ``ctrl_regs`` copies the address,
+data and strobes when it takes the request, and its access state, memory
+requests and configuration are reset by ``core_rst_n`` alone.
+``ack_toggle``, ``ack_rdata`` and ``ack_err`` are also cleared only by the
+two resets together. The response is loaded in one edge and ``ack_toggle`` is
+set equal to the request toggle in the next, so a core reset that lands
+between the two can only let a complete response through.
+
+After a core reset, ``ctrl_regs`` waits four cycles and then takes the port's
+``req_toggle`` as both its copy of the request toggle and its ``ack_toggle``,
+before it takes any request. That drops an access that was in flight. The
+port sees the core reset through two flip-flops, drops its readies at the
+next edge and answers a waiting access with SLVERR, all before the core takes
+over the toggle, so the port never takes that change for an answer. The port
+accepts a new access only when its sampled ``ack_toggle`` equals
+``req_toggle``, so after a register port reset it waits for an access still
+running in the core. ``mismatch_trig`` samples ``log_nonempty``, which the
+core reset clears, through two flip-flops.
 
 The memories have no reset. Their wrappers reset only the enable registers,
 and keep address and data registers without a reset, so a reset that asserts

@@ -92,29 +92,25 @@ Register-port handshake
 ``axil_port`` (on ``s_axi_aclk``) takes one AXI access at a time. It loads
 ``req_write``, ``req_addr``, ``req_wdata`` and ``req_wstrb``, then inverts
 ``req_toggle`` in the same edge. ``ctrl_regs`` (on ``clk``) acts once on each
-change of ``req_toggle``, and when the access is complete it loads
-``ack_rdata`` and ``ack_err`` and inverts ``ack_toggle`` in the same edge.
-``ack_rdata`` and ``ack_err`` then hold until the next request, so the AXI
-side sees each level at one of its edges. All of
-these are timed as synchronous paths between the two clocks.
+change of ``req_toggle`` and copies the request as it takes it. When the
+access is complete it loads ``ack_rdata`` and ``ack_err``, and in the next
+edge sets ``ack_toggle`` equal to its copy of ``req_toggle``. The port answers
+the access once its sampled ``ack_toggle`` equals ``req_toggle``, and takes
+no new access before that. All of these are timed as synchronous paths
+between the two clocks.
 
 Reset rules for the handshake:
 
-* ``ctrl_regs`` clears its handshake registers (its copy of the last request
-  toggle, ``ack_toggle``, its access state) when ``core_rst_n`` or
-  ``axi_rst_n_core`` is low, asynchronously. Its configuration registers are
-  reset by ``core_rst_n`` alone.
-* ``axil_port`` clears ``req_toggle`` and its copy of ``ack_toggle`` when
-  ``axi_rst_n`` or ``core_rst_n_axi`` is low, asynchronously. Its AXI state is
-  reset by ``axi_rst_n`` alone.
-* ``ctrl_regs`` never acts in the edge at which it sees a new request.
-  Register and memory writes happen at least one cycle later, from its access
-  state, which the same resets clear. So an edge that falls between the two
-  ends' clears can start nothing.
-* ``axil_port`` holds its ``*ready`` outputs low while ``core_rst_n_axi`` is low
-  and for 4 ``s_axi_aclk`` cycles after it rises. An access in flight when
-  ``core_rst_n_axi`` falls is answered with SLVERR within 3 ``s_axi_aclk``
-  cycles. ``axil_port`` takes ``core_rst_n_axi`` as data only through two
-  flip-flops, and takes the response toggle under the same clear as its copy,
-  so a reset that reaches the two domains at different times cannot give an
-  OKAY response with cleared data.
+* ``axil_port`` clears the request registers only when ``axi_rst_n`` and
+  ``core_rst_n_axi`` are both low. Its AXI state is reset by ``axi_rst_n``.
+* ``ctrl_regs`` clears ``ack_toggle``, ``ack_rdata`` and ``ack_err`` only when
+  ``core_rst_n`` and ``axi_rst_n_core`` are both low. Its access state and
+  configuration are reset by ``core_rst_n``.
+* In the fourth cycle after ``core_rst_n`` rises, ``ctrl_regs`` takes
+  ``req_toggle`` as its copy and as ``ack_toggle``, and it takes no request
+  before then.
+* ``axil_port`` takes ``core_rst_n_axi`` as data only through two flip-flops.
+  From the edge after they show the reset it holds its ``*ready`` outputs low,
+  until the fourth edge after ``core_rst_n_axi`` rises, and it answers a waiting
+  access with SLVERR. ``mismatch_trig`` is ``log_nonempty`` through two
+  flip-flops.
