@@ -173,6 +173,7 @@ module batara_lct_tb;
   `include "bench_script.svh"
   `include "bench_meet.svh"
   `include "bench_specials.svh"
+  `include "bench_directed.svh"
 
   task automatic load_case();
     string folder;
@@ -184,6 +185,10 @@ module batara_lct_tb;
     for (int i = 0; i < 4096; i++) script[i] = {8'(OP_FINISH), 56'd0};
     for (int i = 0; i < 8 * FRAMES_PER_VC; i++) frames[i] = '0;
     for (int i = 0; i < 256; i++) u_partner.actions[i] = '0;
+    if (directed_test(test_name)) begin
+      directed_setup();
+      return;
+    end
     $readmemh({folder, test_name, ".script.hex"}, script);
     $readmemh({folder, test_name, ".frames.hex"}, frames);
     $readmemh({folder, test_name, ".loop.hex"}, u_partner.actions);
@@ -240,7 +245,8 @@ module batara_lct_tb;
     repeat (4) @(posedge s_axi_aclk);
 
     bench_start();
-    run_script();
+    if (directed_test(test_name)) run_directed();
+    else run_script();
 
     finished = 1;
     repeat (20) @(posedge clk);

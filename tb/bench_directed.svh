@@ -1,0 +1,208 @@
+// Directed tests of the testbench top: loss time-out
+
+function automatic bit directed_test(input string name);
+  return name == "sweep_restart" || name == "timeout_zero";
+endfunction
+
+// Frame table of a VC that runs one descriptor from its first frame
+task automatic fill_frames(input int vc, input logic [31:0] seed, input int length, input int count, input bit counting);
+  pattern_t pattern;
+  logic [63:0] step;
+  logic [63:0] record;
+  logic [31:0] last;
+  logic [31:0] frame_seed;
+  frame_seed = seed;
+  for (int k = 0; k < count; k++) begin
+    pattern = pattern_start(counting, frame_seed);
+    for (int w = 0; w < length; w++) begin
+      step = pattern_step(pattern);
+      pattern.value = step[63:32];
+      last = step[31:0];
+    end
+    record = {15'd0, counting, 8'(k), 8'(length), frame_seed};
+    frames[vc * FRAMES_PER_VC + k] = {pattern.value, last, record};
+    frame_seed = pattern.value;
+  end
+  params[P_FRAMES + vc] = count;
+  params[P_FINITE] = params[P_FINITE] | (1 << vc);
+endtask
+
+task automatic drop_frames(input int vc, input int first, input int last);
+  for (int index = first; index <= last; index++) begin
+    u_partner.actions[params[P_LOOP_ENTRIES]] = {8'(LOOP_DROP_FRAME), 5'd0, 3'(vc), 16'(index), 32'd0};
+    params[P_LOOP_ENTRIES]++;
+  end
+endtask
+
+// Parameters and loop actions in place of a case's files
+task automatic directed_setup();
+  params[P_WATCHDOG] = 400000;
+  params[P_VC_COUNT] = VC_COUNT;
+  params[P_SEED] = 1;
+  case (test_name)
+    "sweep_restart": begin
+      params[P_LOOP_DELAY] = 150;
+      fill_frames(4, 32'h4000_0000, 1, 3000, 1);
+      drop_frames(4, 0, 47);
+    end
+    "timeout_zero": begin
+      params[P_LOOP_DELAY] = 40;
+      fill_frames(0, 32'h1000_0000, 1, 48, 1);
+      fill_frames(1, 32'h1100_0000, 1, 48, 1);
+      fill_frames(2, 32'h1200_0000, 1, 1, 1);
+      drop_frames(0, 1, 47);
+      drop_frames(1, 1, 47);
+    end
+    default: ;
+  endcase
+endtask
+
+task automatic write_descriptor(input int vc, input int index, input logic [31:0] seed, input int length, input int count,
+                                input bit counting);
+  logic [13:0] addr;
+  addr = A_DESCRIPTORS + 14'(8 * (32 * vc + index));
+  axi_write(addr, seed);
+  axi_write(addr + 14'd4, {7'd0, counting, 16'(count), 8'(length)});
+endtask
+
+task automatic read_counter(input logic [13:0] base, input int vc, input int n, output logic [31:0] value);
+  axi_read(base + 14'(4 * (16 * vc + n)), value);
+endtask
+
+function automatic string number_list(ref int values [$]);
+  string text;
+  text = "";
+  foreach (values[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+  return text;
+endfunction
+
+// A time-out sweep ends at the transmit number that it took when it started.
+// VC 4 is held at 48 with nothing returned, the time-out closes 0 to 47, and
+// from frame 48 on every frame returns 150 cycles after it was sent.
+task automatic sweep_restart();
+  logic [31:0] data;
+  int waited;
+  int closed;
+  bit ahead;
+  write_descriptor(4, 0, 32'h4000_0000, 1, 3000, 1);
+  write_descriptor(4, 1, 0, 0, 0, 0);
+  axi_write(A_LOSS_TIMEOUT, 400);
+  axi_write(A_CTRL, 32'h7);
+  axi_write(A_VC_ENABLE, 32'h10);
+
+  // Held at 48 ahead of E 0
+  waited = 0;
+  while (u_tx.next_index[4] < 48 && waited < 2000) begin
+    @(posedge clk);
+    waited++;
+  end
+  wait_cycles(100);
+  read_expect(A_VC_SEQ + 14'd16, 32'h0030, '1, "VC_SEQ[4] while held before the time-out");
+  read_expect(A_VC_HELD, 32'h10, '1, "VC_HELD before the time-out");
+
+  // Sweep start
+  waited = 0;
+  do begin
+    axi_read(A_VC_SEQ + 14'd16, data);
+    waited++;
+  end while (data[15:8] == 0 && waited < 200);
+  if (data[15:8] == 0) begin
+    fail("VC 4: no time-out sweep within 2000 cycles of LOSS_TIMEOUT 400");
+    return;
+  end
+  closed = u_rx.time_out_closes(4, 8'd48);
+
+  // E never passes a number that has neither returned nor been closed by the first sweep
+  ahead = 0;
+  for (int i = 0; i < 150 && !ahead; i++) begin
+    axi_read(A_VC_SEQ + 14'd16, data);
+    if (signed_distance(data[15:8], expected_seq[4]) > 0) begin
+      fail($sformatf("VC_SEQ[4] reads next %0d with E %0d, but only %0d numbers were open at the time-out and the frames returned reach E %0d",
+                     data[7:0], data[15:8], closed, expected_seq[4]));
+      ahead = 1;
+    end
+  end
+
+  axi_write(A_VC_ENABLE, 0);
+  wait_quiet(400);
+  wait_cycles(320);
+  read_counter(A_RX_STATS, 4, RX_LOST, data);
+  if (data != 48) fail($sformatf("VC 4: %0d numbers declared lost, 48 expected (frames 0 to 47)", data));
+  read_counter(A_RX_STATS, 4, RX_WINDOW, data);
+  if (data != 0) fail($sformatf("VC 4: %0d frames counted late or outside the window, 0 expected", data));
+  read_counter(A_RX_STATS, 4, RX_IN_ORDER, data);
+  if (data != 32'(u_tx.next_index[4] - 48))
+    fail($sformatf("VC 4: %0d frames in order, %0d expected (every frame after 47)", data, u_tx.next_index[4] - 48));
+  read_counter(A_RX_STATS, 4, RX_REORDERED, data);
+  if (data != 0) fail($sformatf("VC 4: %0d frames reordered, 0 expected", data));
+  read_expect(A_VC_SEQ + 14'd16, {16'd0, 8'(u_tx.next_index[4]), 8'(u_tx.next_index[4])}, '1, "VC_SEQ[4] at the end");
+  $display("sweep_restart: %0d frames of VC 4 sent, 48 closed by the time-out", u_tx.next_index[4]);
+endtask
+
+// LOSS_TIMEOUT written to 400 and then to 0 while the count is far below 400.
+// VCs 0 and 1 have E 1 with 47 numbers open, VC 2 has none open.
+task automatic timeout_zero();
+  int delays [6];
+  logic [31:0] data;
+  logic [31:0] expected [3];
+  longint quiet;
+  int waited;
+  delays = '{0, 20, 40, 60, 80, 100};
+  expected = '{32'h0130, 32'h0130, 32'h0101};
+  write_descriptor(0, 0, 32'h1000_0000, 1, 48, 1);
+  write_descriptor(0, 1, 0, 0, 0, 0);
+  write_descriptor(1, 0, 32'h1100_0000, 1, 48, 1);
+  write_descriptor(1, 1, 0, 0, 0, 0);
+  write_descriptor(2, 0, 32'h1200_0000, 1, 1, 1);
+  write_descriptor(2, 1, 0, 0, 0, 0);
+  foreach (delays[trial]) begin
+    if (trial > 0) core_reset_pulse();
+    axi_write(A_LOSS_TIMEOUT, 0);
+    axi_write(A_CTRL, 32'h7);
+    axi_write(A_VC_ENABLE, 32'h7);
+
+    // Frame 0 of each VC back in order, the rest of VCs 0 and 1 dropped
+    waited = 0;
+    while (!(u_tx.list_position[0] == 48 && u_tx.list_position[1] == 48 && u_tx.list_position[2] == 1 &&
+             expected_seq[0] == 1 && expected_seq[1] == 1 && expected_seq[2] == 1) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    do begin
+      axi_read(A_VC_SEQ, data);
+      waited++;
+    end while (data != expected[0] && waited < 50);
+    for (int v = 0; v < 3; v++) read_expect(A_VC_SEQ + 14'(4 * v), expected[v], '1, $sformatf("VC_SEQ[%0d] before LOSS_TIMEOUT is written", v));
+
+    axi_write(A_LOSS_TIMEOUT, 400);
+    wait_cycles(delays[trial]);
+    axi_write(A_LOSS_TIMEOUT, 0);
+    quiet = edge_count - (u_rx.last_eof_edge[0] < u_rx.last_eof_edge[1] ? u_rx.last_eof_edge[0] : u_rx.last_eof_edge[1]);
+    if (quiet > 300) fail($sformatf("bench: LOSS_TIMEOUT went back to 0 %0d cycles after the last end word", quiet));
+
+    wait_cycles(40);
+    for (int v = 0; v < 3; v++) begin
+      axi_read(A_VC_SEQ + 14'(4 * v), data);
+      if (data != expected[v])
+        fail($sformatf("VC %0d: E moved from %0d to %0d (next %0d) when LOSS_TIMEOUT went from 400 to 0 after %0d cycles",
+                       v, expected[v][15:8], data[15:8], data[7:0], delays[trial]));
+    end
+    wait_cycles(320);
+    for (int v = 0; v < 3; v++) begin
+      read_counter(A_RX_STATS, v, RX_LOST, data);
+      if (data != 0)
+        fail($sformatf("VC %0d: %0d numbers declared lost with LOSS_TIMEOUT written 400 and then 0 after %0d cycles", v, data,
+                       delays[trial]));
+    end
+    axi_write(A_VC_ENABLE, 0);
+  end
+endtask
+
+task automatic run_directed();
+  case (test_name)
+    "sweep_restart": sweep_restart();
+    "timeout_zero": timeout_zero();
+    default: fail($sformatf("no directed test %s", test_name));
+  endcase
+endtask
