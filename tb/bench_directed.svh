@@ -1,7 +1,7 @@
-// Directed tests of the testbench top: loss time-out
+// Directed tests of the testbench top: loss time-out and injection order
 
 function automatic bit directed_test(input string name);
-  return name == "sweep_restart" || name == "timeout_zero";
+  return name == "sweep_restart" || name == "timeout_zero" || name == "inject_row";
 endfunction
 
 // Frame table of a VC that runs one descriptor from its first frame
@@ -53,6 +53,7 @@ task automatic directed_setup();
       drop_frames(0, 1, 47);
       drop_frames(1, 1, 47);
     end
+    "inject_row": params[P_LOOP_DELAY] = 40;
     default: ;
   endcase
 endtask
@@ -199,10 +200,61 @@ task automatic timeout_zero();
   end
 endtask
 
+// Injection entries in a row hit consecutive frames: an entry's count of
+// passed frames starts after the previous entry's target
+task automatic inject_row();
+  int first [4];
+  int lengths [4];
+  int zeros [4];
+  int last_passes [4];
+  int hits_expected [$];
+  int entry;
+  logic [31:0] data;
+  first = '{10, 40, 70, 100};
+  lengths = '{1, 2, 3, 6};
+  zeros = '{3, 4, 4, 4};
+  last_passes = '{2, 1, 1, 1};
+  axi_write(A_LOSS_TIMEOUT, 0);
+  axi_write(A_CTRL, 32'h7);
+  u_tx.crc_hit_vc = 3;
+  foreach (first[trial]) begin
+    fill_frames(3, 32'h3000_0000 + 32'(trial << 20), lengths[trial], 60, 1);
+    write_descriptor(3, 0, 32'h3000_0000 + 32'(trial << 20), lengths[trial], 60, 1);
+    write_descriptor(3, 1, 0, 0, 0, 0);
+    entry = first[trial];
+    hits_expected.delete();
+    for (int k = 0; k < zeros[trial]; k++) begin
+      axi_write(A_INJECT_TABLE + 14'(4 * entry), {8'h5A, 8'd0, 8'd0, 3'd0, 3'd3, 2'd3});
+      hits_expected.push_back(k);
+      entry++;
+    end
+    axi_write(A_INJECT_TABLE + 14'(4 * entry), {8'hA5, 8'd0, 8'(last_passes[trial]), 3'd0, 3'd3, 2'd3});
+    hits_expected.push_back(zeros[trial] + last_passes[trial]);
+    entry++;
+    axi_write(A_INJECT_TABLE + 14'(4 * entry), 0);
+
+    u_tx.crc_hits.delete();
+    axi_write(A_INJECT_CTRL, 32'h100 | 32'(first[trial]));
+    axi_write(A_VC_ENABLE, 32'h08);
+    wait_quiet(200);
+    axi_write(A_VC_ENABLE, 0);
+    if (u_tx.crc_hits != hits_expected)
+      fail($sformatf("%0d-word frames, entries from %0d: CRC corrupted in frames %s, expected %s", lengths[trial] + 3,
+                     first[trial], number_list(u_tx.crc_hits), number_list(hits_expected)));
+    read_expect(A_INJECT_STATUS, 32'(entry), '1, "INJECT_STATUS at the stop entry");
+  end
+  wait_cycles(320);
+  read_counter(A_TX_STATS, 3, TX_INJECT_CRC, data);
+  if (data != 19) fail($sformatf("VC 3: %0d CRC injections counted, 19 expected", data));
+  read_counter(A_RX_STATS, 3, RX_CRC, data);
+  if (data != 19) fail($sformatf("VC 3: %0d CRC errors received, 19 expected", data));
+endtask
+
 task automatic run_directed();
   case (test_name)
     "sweep_restart": sweep_restart();
     "timeout_zero": timeout_zero();
+    "inject_row": inject_row();
     default: fail($sformatf("no directed test %s", test_name));
   endcase
 endtask

@@ -71,6 +71,10 @@ module tx_monitor
   int  inject_passed;
   bit  inject_past_end;
 
+  // List positions of the frames whose end word carried a CRC other than the computed one
+  int  crc_hit_vc;
+  int  crc_hits [$];
+
   // A run of frames from a descriptor that was rewritten around its fetch.
   // Its first payload word decides which version the generator took, and
   // the frame table then follows that version for the whole run.
@@ -162,6 +166,7 @@ module tx_monitor
     eof_stall_left = 0;
     eof_stalls = 0;
     alternate_vc = -1;
+    crc_hit_vc = -1;
     alternate_taken = 0;
     alternate_decided = 0;
     measure_on = 0;
@@ -351,6 +356,7 @@ module tx_monitor
       if (frame_position == frame_length + 1 && payload != frame_last_payload)
         fail($sformatf("bench payload generator disagrees with the model on VC %0d frame %0d", frame_vc, frame_index));
     end else begin
+      if (frame_vc == crc_hit_vc && seen[23:8] != frame_crc) crc_hits.push_back(list_position[frame_vc]);
       expected = control_word(K_EOF, frame_crc[7:0], frame_crc[15:8]) ^ corruption;
       if (seen != expected)
         fail($sformatf("VC %0d frame %0d: end word %09h, expected %09h", frame_vc, frame_index, seen, expected));
