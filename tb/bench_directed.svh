@@ -1,7 +1,7 @@
-// Directed tests of the testbench top: loss time-out and injection order
+// Directed tests of the testbench top: loss time-out, injection order, resets at the register port
 
 function automatic bit directed_test(input string name);
-  return name == "sweep_restart" || name == "timeout_zero" || name == "inject_row";
+  return name == "sweep_restart" || name == "timeout_zero" || name == "inject_row" || name == "core_reset_port";
 endfunction
 
 // Frame table of a VC that runs one descriptor from its first frame
@@ -250,11 +250,171 @@ task automatic inject_row();
   if (data != 19) fail($sformatf("VC 3: %0d CRC errors received, 19 expected", data));
 endtask
 
+// Register port outputs change only at rising edges of s_axi_aclk, or while
+// s_axi_aresetn is low
+bit edge_only_on = 0;
+int edge_only_misses = 0;
+realtime axi_edge_time = 0;
+
+always @(posedge s_axi_aclk) axi_edge_time = $realtime;
+
+always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_bresp or s_axi_rvalid or s_axi_rresp or
+         s_axi_rdata or mismatch_trig) begin
+  if (edge_only_on && s_axi_aresetn === 1'b1 && $realtime != axi_edge_time) begin
+    edge_only_misses++;
+    if (edge_only_misses <= 3)
+      fail($sformatf("register port output changed %.3f ns after an s_axi_aclk edge (awready %b wready %b arready %b bvalid %b rvalid %b mismatch_trig %b, rst_n %b)",
+                     $realtime - axi_edge_time, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                     mismatch_trig, rst_n));
+  end
+end
+
+// The slave's outputs as the chip's master sees them, late by the interconnect
+localparam real READY_VIEW_NS = 6.0;
+localparam int RESPONSE_BOUND = 100;
+
+logic awready_seen = 0;
+logic wready_seen = 0;
+logic arready_seen = 0;
+logic bvalid_seen = 0;
+logic rvalid_seen = 0;
+logic [1:0] bresp_seen = 0;
+logic [1:0] rresp_seen = 0;
+logic [31:0] rdata_seen = 0;
+
+always @(s_axi_awready) awready_seen <= #(READY_VIEW_NS) s_axi_awready;
+always @(s_axi_wready) wready_seen <= #(READY_VIEW_NS) s_axi_wready;
+always @(s_axi_arready) arready_seen <= #(READY_VIEW_NS) s_axi_arready;
+always @(s_axi_bvalid) bvalid_seen <= #(READY_VIEW_NS) s_axi_bvalid;
+always @(s_axi_rvalid) rvalid_seen <= #(READY_VIEW_NS) s_axi_rvalid;
+always @(s_axi_bresp) bresp_seen <= #(READY_VIEW_NS) s_axi_bresp;
+always @(s_axi_rresp) rresp_seen <= #(READY_VIEW_NS) s_axi_rresp;
+always @(s_axi_rdata) rdata_seen <= #(READY_VIEW_NS) s_axi_rdata;
+
+// One access by the late-view master, with rst_n falling offset ns after the
+// edge at which the port raised its ready. The master decides at each edge
+// from what it sees then, as the chip's master will.
+task automatic late_view_access(input bit write, input real offset, output bit taken, output bit in_reset,
+                                output bit answered, output logic [1:0] resp, output logic [31:0] data);
+  bit ready_edge;
+  int waited;
+  taken = 0;
+  in_reset = 0;
+  answered = 0;
+  resp = ABORTED;
+  data = 0;
+  u_axi.step();
+  if (write) begin
+    u_axi.s_axi_awaddr = A_SLOT_CYCLES;
+    u_axi.s_axi_wdata = 32'h0000_5A5A;
+    u_axi.s_axi_wstrb = 4'hF;
+    u_axi.s_axi_awvalid = 1'b1;
+    u_axi.s_axi_wvalid = 1'b1;
+  end else begin
+    u_axi.s_axi_araddr = A_ID;
+    u_axi.s_axi_arvalid = 1'b1;
+  end
+  fork
+    begin
+      ready_edge = 0;
+      for (int i = 0; i < 50 && !ready_edge; i++) begin
+        @(posedge s_axi_aclk);
+        #(0.2);
+        ready_edge = write ? s_axi_awready === 1'b1 : s_axi_arready === 1'b1;
+      end
+      if (!ready_edge) fail("late-view master: the port did not raise its ready");
+      #(offset - 0.2);
+      rst_n = 1'b0;
+      note_core_reset();
+      repeat (6) @(posedge clk);
+      @(negedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+    end
+    begin
+      waited = 0;
+      while (!taken && waited < 4 * RESPONSE_BOUND) begin
+        @(posedge s_axi_aclk);
+        taken = write ? awready_seen && wready_seen : arready_seen;
+        in_reset = !rst_n;
+        waited++;
+      end
+      @(negedge clk);
+      u_axi.drop_all();
+      if (taken) begin
+        if (write) u_axi.s_axi_bready = 1'b1;
+        else u_axi.s_axi_rready = 1'b1;
+        waited = 0;
+        while (!answered && waited < RESPONSE_BOUND) begin
+          @(posedge s_axi_aclk);
+          answered = write ? bvalid_seen : rvalid_seen;
+          resp = write ? bresp_seen : rresp_seen;
+          data = rdata_seen;
+          waited++;
+        end
+        @(negedge clk);
+        u_axi.drop_all();
+      end
+    end
+  join
+  repeat (4) u_axi.step();
+  u_axi.write_open = 0;
+  u_axi.read_open = 0;
+endtask
+
+// Core reset falling across the ready cycle of a write and of a read
+task automatic core_reset_port();
+  bit taken;
+  bit in_reset;
+  bit answered;
+  logic [1:0] resp;
+  logic [31:0] data;
+  real offset;
+  string access;
+  string lost_list [2];
+  int lost_count [2];
+  edge_only_on = 1;
+  for (int kind = 0; kind < 2; kind++) begin
+    access = kind == 0 ? "write" : "read";
+    lost_list[kind] = "";
+    lost_count[kind] = 0;
+    for (int step = 0; step <= 21; step++) begin
+      offset = step == 21 ? 14.3 : 4.0 + 0.5 * step;
+      late_view_access(kind == 0, offset, taken, in_reset, answered, resp, data);
+      if (taken && !answered) begin
+        lost_count[kind]++;
+        lost_list[kind] = {lost_list[kind], $sformatf(" %.1f", offset)};
+      end else if (!taken) begin
+        fail($sformatf("%s with rst_n falling %.1f ns after the ready edge: not taken within %0d cycles",
+                       access, offset, 4 * RESPONSE_BOUND));
+      end else if (in_reset && resp != SLVERR) begin
+        fail($sformatf("%s taken in a core reset that fell %.1f ns after the ready edge: response %0d, SLVERR expected",
+                       access, offset, resp));
+      end else if (!in_reset && resp != OKAY) begin
+        fail($sformatf("%s taken after a core reset that fell %.1f ns after the ready edge: response %0d, OKAY expected",
+                       access, offset, resp));
+      end else if (kind == 1 && !in_reset && data != 32'h424C5401) begin
+        fail($sformatf("read of ID after a core reset %.1f ns into its ready cycle returned %08h", offset, data));
+      end
+
+      // The port serves the next access
+      read_expect(A_ID, 32'h424C5401, '1, $sformatf("ID after a core reset %.1f ns into a ready cycle", offset));
+    end
+    if (lost_count[kind] > 0)
+      fail($sformatf("%s counted as transferred by a master that sees the ready %.1f ns late, with no response within %0d cycles, for rst_n falling at%s ns after the ready edge",
+                     access, READY_VIEW_NS, RESPONSE_BOUND, lost_list[kind]));
+  end
+  edge_only_on = 0;
+  if (edge_only_misses > 0)
+    fail($sformatf("register port outputs changed between s_axi_aclk edges %0d times", edge_only_misses));
+endtask
+
 task automatic run_directed();
   case (test_name)
     "sweep_restart": sweep_restart();
     "timeout_zero": timeout_zero();
     "inject_row": inject_row();
+    "core_reset_port": core_reset_port();
     default: fail($sformatf("no directed test %s", test_name));
   endcase
 endtask
