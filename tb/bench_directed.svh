@@ -47,7 +47,7 @@ task automatic directed_setup();
       drop_frames(4, 0, 47);
     end
     "timeout_zero": begin
-      params[P_LOOP_DELAY] = 40;
+      params[P_LOOP_DELAY] = 250;
       fill_frames(0, 32'h1000_0000, 1, 48, 1);
       fill_frames(1, 32'h1100_0000, 1, 48, 1);
       fill_frames(2, 32'h1200_0000, 1, 1, 1);
@@ -102,6 +102,10 @@ task automatic sweep_restart();
   read_expect(A_VC_SEQ + 14'd16, 32'h0030, '1, "VC_SEQ[4] while held before the time-out");
   read_expect(A_VC_HELD, 32'h10, '1, "VC_HELD before the time-out");
 
+  // The bench's window closes the 48 numbers ahead of the sweep, because the
+  // sweep's first step releases the hold before a register read can see it
+  closed = u_rx.time_out_closes(4, 8'd48);
+
   // Sweep start
   waited = 0;
   do begin
@@ -112,7 +116,6 @@ task automatic sweep_restart();
     fail("VC 4: no time-out sweep within 2000 cycles of LOSS_TIMEOUT 400");
     return;
   end
-  closed = u_rx.time_out_closes(4, 8'd48);
 
   // E never passes a number that has neither returned nor been closed by the first sweep
   ahead = 0;
@@ -163,7 +166,7 @@ task automatic timeout_zero();
     axi_write(A_CTRL, 32'h7);
     axi_write(A_VC_ENABLE, 32'h7);
 
-    // Frame 0 of each VC back in order, the rest of VCs 0 and 1 dropped
+    // Frame 0 of each VC back in order after all frames are sent, the rest of VCs 0 and 1 dropped
     waited = 0;
     while (!(u_tx.list_position[0] == 48 && u_tx.list_position[1] == 48 && u_tx.list_position[2] == 1 &&
              expected_seq[0] == 1 && expected_seq[1] == 1 && expected_seq[2] == 1) && waited < 3000) begin
@@ -182,6 +185,8 @@ task automatic timeout_zero();
     axi_write(A_LOSS_TIMEOUT, 0);
     quiet = edge_count - (u_rx.last_eof_edge[0] < u_rx.last_eof_edge[1] ? u_rx.last_eof_edge[0] : u_rx.last_eof_edge[1]);
     if (quiet > 300) fail($sformatf("bench: LOSS_TIMEOUT went back to 0 %0d cycles after the last end word", quiet));
+    $display("timeout_zero: LOSS_TIMEOUT 400 for %0d cycles, back to 0 %0d cycles after the last end word", delays[trial],
+             quiet);
 
     wait_cycles(40);
     for (int v = 0; v < 3; v++) begin
