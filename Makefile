@@ -164,11 +164,13 @@ signoff: clock
 	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Continuous integration
-# The design and bench checks, the flow through legal placement with its
-# setup repair, the early sign-off checks and the floorplan check on that
-# database. The halos are kept only once the placement is legal.
+# The design and bench checks, the reset skew simulation, the flow through
+# legal placement with its setup repair, the early sign-off checks and the
+# floorplan check on that database. The halos are kept only once the
+# placement is legal.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+	scripts/reset_skew_sim.sh
 	$(MAKE) place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --floorplan $(RESULTS)/floorplan/floorplan.json
@@ -189,7 +191,7 @@ include flow/handoff.mk
 # and fails when it cannot run.
 CHECKS_DIR ?= $(CURDIR)/build/checks
 SIGNOFF_REPORT ?= build/signoff/batara_lct/report.json
-CHECKS := rules scan_shift xprop_rtl xprop_netlist utilization clocks bench pins pin_order abstract views models sram_nets
+CHECKS := rules scan_shift xprop_rtl xprop_netlist reset_skew utilization clocks bench pins pin_order abstract views models sram_nets
 check_log = >$(CHECKS_DIR)/$(1).log 2>&1; status=$$?; tail -1 $(CHECKS_DIR)/$(1).log; exit $$status
 
 checks: $(addprefix check-,$(CHECKS))
@@ -210,6 +212,9 @@ check-xprop_rtl: | $(CHECKS_DIR)
 
 check-xprop_netlist: $(HANDOFF_DIR)/batara_lct.v | $(CHECKS_DIR)
 	scripts/xprop_sim.sh --netlist $< $(call check_log,xprop_netlist)
+
+check-reset_skew: | $(CHECKS_DIR)
+	scripts/reset_skew_sim.sh $(call check_log,reset_skew)
 
 check-utilization: $(HANDOFF_ODB) | $(CHECKS_DIR)
 	python3 scripts/targets.py utilization --odb $< --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json $(call check_log,utilization)

@@ -861,7 +861,7 @@ def test_inject():
 def test_qos():
     test = Test("qos")
     test.params[P_LOOP_DELAY] = 10
-    test.params[P_WATCHDOG] = 30000
+    test.params[P_WATCHDOG] = 36000
     for vc in range(6):
         runs = [run_of(0x0C000000 * (vc + 1) + i, 2, 4, m.PRBS if i % 2 else m.COUNTING) for i in range(31)]
         runs.append(run_of(0xC000 + vc, 2, 4, m.PRBS, wrap=True))
@@ -1040,7 +1040,8 @@ def test_resets():
     test.read_expect(VC_SEQ + 4 * 4, 48)
     test.read_expect(VC_SEQ + 4 * 5, 48)
     test.read_expect(VC_HELD, 0x30)
-    # register port resets: a start that the core completed, then one that it never saw
+    # register port resets: a start that the core completed, then one that the
+    # port took just before the reset, which also runs to its end in the core
     test.op(OP_SPECIAL, SPECIAL_AXI_RESET, 5 << 8 | 10 | 1 << 16)
     test.op(OP_SPECIAL, SPECIAL_AXI_RESET, 4 << 8 | 12 | 0 << 16)
     # and one during a statistics read

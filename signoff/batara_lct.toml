@@ -108,3 +108,13 @@ from = ["s_axi_aresetn"]
 to = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_axi_reset_core.stage1", "u_axi_reset_core.stage2"]
 modes = ["func"]
 reason = "register port reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+# Directed tests of the loss time-out, of injection entries in a row and of a
+# core reset in a register access, built from the same bench files. They need
+# no case files, and the bench already has its twelve runs.
+[[extra_bench]]
+top = "batara_lct_tb"
+files = ["tb/batara_tb_pkg.sv", "tb/axil_master.sv", "tb/tx_monitor.sv", "tb/link_partner.sv",
+         "tb/rx_monitor.sv", "tb/batara_lct_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=sweep_restart", "+test=timeout_zero", "+test=inject_row", "+test=core_reset_port"]

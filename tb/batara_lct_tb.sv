@@ -174,6 +174,9 @@ module batara_lct_tb;
   `include "bench_meet.svh"
   `include "bench_specials.svh"
   `include "bench_directed.svh"
+`ifdef RESET_SKEW
+  `include "bench_reset_skew.svh"
+`endif
 
   task automatic load_case();
     string folder;

@@ -256,7 +256,8 @@ task automatic descriptors_kept();
 endtask
 
 // Register port reset alone in mid-traffic, with an injector start that the
-// core has either completed (its response is then dropped) or not yet seen
+// core has completed, or that the port took just before the reset. Either
+// runs to its end in the core, and its response is dropped.
 task automatic axi_reset_alone(input int vc, input int entry, input bit started);
   logic [1:0] resp;
   logic [31:0] data;
@@ -284,18 +285,16 @@ task automatic axi_reset_alone(input int vc, input int entry, input bit started)
   join
   u_axi.bready_delay = 0;
   if (resp != ABORTED) fail("a write response came through a register port reset");
-  if (started) u_tx.inject_start(entry);
+  u_tx.inject_start(entry);
   repeat (5) @(posedge s_axi_aclk);
   @(negedge s_axi_aclk);
   #(period_ns / 4.0);
   s_axi_aresetn = 1'b1;
   read_expect(A_INJECT_STATUS, {23'd0, u_tx.inject_running, 8'(u_tx.inject_entry)}, '1,
-              started ? "INJECT_STATUS after a completed start" : "INJECT_STATUS after a dropped start");
+              started ? "INJECT_STATUS after a completed start" : "INJECT_STATUS after a start taken before the reset");
   read_expect(A_CTRL, shadow_ctrl, '1, "CTRL after a register port reset");
   read_expect(A_VC_ENABLE, {24'd0, shadow_vc_enable}, '1, "VC_ENABLE after a register port reset");
   read_expect(A_FCT_INTERVAL, {24'd0, shadow_fct_interval}, '1, "FCT_INTERVAL after a register port reset");
-  if (vc >= 0 && !started && u_tx.inject_running && int'(inject_table[u_tx.inject_entry][4:2]) == vc)
-    fail("bench: the dropped start would have targeted the same VC");
 endtask
 
 // Register port reset alone during a memory read. The core completes the read
