@@ -68,10 +68,10 @@ Bench runs are named by their plusargs in ``design.json``.
        request toggle and the core sees a new request. ``rst_n`` alone makes
        the core replay the last access.
      - serious
-     - Each reset is synchronized into the other domain and clears both ends
-       of the handshake, and the core acts on a request only a cycle after it
-       sees it, from state that the same resets clear. An access in flight at
-       a core reset ends with SLVERR.
+     - Each end of the handshake is cleared only while both resets are
+       asserted. After a core reset the core takes the port's request toggle
+       as seen before it acts, and the port answers the access in flight with
+       SLVERR (row P4).
      - bench ``test=resets``: each reset alone in mid-traffic, after odd and
        even numbers of accesses, and an access in the first cycle after each
        reset ends.
@@ -174,10 +174,10 @@ Bench runs are named by their plusargs in ``design.json``.
        saw the cleared request toggle for an edge before its own end was
        cleared.
      - serious
-     - Both ends clear on either reset, and the core never acts in the edge
-       in which it first sees a request (see R6).
-     - bench ``test=resets``. Zero-delay simulation cannot show the window
-       between the two clears, so the plan's argument stands for it.
+     - A register port reset no longer changes the request registers, so
+       the core never sees a toggle that the port did not send (row P5).
+     - bench ``test=resets``, and ``scripts/reset_skew_sim.sh``, which clears
+       the two synchronizers of ``s_axi_aresetn`` 2.5 ns apart.
    * - S4
      - The skew between the ``clk`` and ``s_axi_aclk`` pins was not in the
        hold budget, so a crossing closed at zero slack fails at the chip.
@@ -271,3 +271,73 @@ placement (73 of about 85 at the east edge, 166 of about 187 at the column
 end), the power grid's vias on the lowered record macros (272 VDD and 204
 VSS cuts each, as on the unmoved macros) and the new row logic. It did not
 check the tree, hold repair, routing after the tree, timing or IR drop.
+
+Faults found at the ports after layout
+--------------------------------------
+
+These were found by driving the ports of release 1.3 against the interface
+page and by reading the reset crossings. Each was mended at its cause in the
+RTL, and each has a test that fails on release 1.3 and passes on the mended
+design. The extra bench (``[[extra_bench]]`` in ``signoff/batara_lct.toml``)
+runs the first four directed tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - VC 4 is held at 48 open numbers and times out. The sweep releases the
+       hold, and when it reaches 48 a new sweep starts at once at the live
+       transmit number. 82 numbers are declared lost and 34 frames returned
+       150 cycles after sending are counted late.
+     - serious
+     - The quiet count also restarts when a sweep starts or ends.
+     - ``test=sweep_restart``: exactly 48 lost, no late frame.
+   * - P2
+     - ``LOSS_TIMEOUT`` is written 400 and then 0 with the count far below 400.
+       For one cycle the checker saw a time-out of 0 with the time-out on,
+       and every VC with an open number declared ``E`` lost.
+     - serious
+     - The time-out is on exactly while the live ``LOSS_TIMEOUT`` is nonzero,
+       and a sweep step needs it. The FCT count follows the live
+       ``FCT_INTERVAL`` in the same way.
+     - ``test=timeout_zero``: six delays, two VCs with open numbers and one
+       without. Nothing is declared lost.
+   * - P3
+     - Injection entries with 0 frames to pass in a row hit frames 0, 1, 3
+       and 7 of back-to-back 4-word frames instead of 0, 1, 2 and 5. The next
+       entry was read only when the one read ahead became current.
+     - serious
+     - Two entries are read ahead, with two table reads in flight.
+     - ``test=inject_row``: 4-, 5-, 6- and 9-word frames.
+   * - P4
+     - ``rst_n`` falls a few ns before the edge that ends a ready cycle. The
+       readies were cleared in mid-cycle, so a master that sees them late
+       counts a transfer that the port's own state does not, and waits for a
+       response for ever.
+     - serious
+     - The readies and the port's end of the handshake are dropped
+       synchronously from the two ``core_up`` stages. The core's response
+       toggle and data are cleared only by both resets, and the toggle
+       follows the response by a cycle. ``mismatch_trig`` passes two stages.
+     - ``test=core_reset_port``: outputs change only at ``s_axi_aclk`` edges,
+       and every access that a master seeing the outputs 6 ns late counts
+       is answered.
+   * - P5
+     - ``s_axi_aresetn`` falls in the execute cycle of a descriptor
+       high-half write, and the two synchronizers' clears land on either
+       side of a ``clk`` edge. The write commits cleared data, or the memory
+       request state is left busy.
+     - serious
+     - The request registers are cleared only by both resets, the core
+       copies data and strobes when it takes a request, and its access state
+       is reset by ``core_rst_n`` alone. An accepted access runs to its end.
+     - ``scripts/reset_skew_sim.sh`` (``make check-reset_skew``, and CI):
+       one synchronizer cleared 2.5 ns late, in both orders, across
+       descriptor, injection entry and ``SLOT_CYCLES`` writes. The hang was
+       not reproduced in RTL simulation before the repair.

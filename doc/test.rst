@@ -124,6 +124,25 @@ gives what each run drives and which row of ``design_review.rst`` it covers.
      - Every case of "Where requests meet" on the interface page, each made to
        meet in the cycle that it names (see below).
      -
+   * - ``test=sweep_restart``
+     - VC 4 held at 48 frames with none returned. The time-out closes 0 to
+       47 only, and the later frames, each returned 150 cycles after it is
+       sent, are all in order (48 lost, no late frame).
+     - P1
+   * - ``test=timeout_zero``
+     - ``LOSS_TIMEOUT`` written 400 and then 0 after 0 to 100 cycles, on two
+       VCs with 47 open numbers and one with none. Nothing is declared lost.
+     - P2
+   * - ``test=inject_row``
+     - Rows of CRC entries on VC 3 hit consecutive frames (0, 1, 2 and 5,
+       and 0, 1, 2, 3 and 5) on 4-, 5-, 6- and 9-word frames.
+     - P3
+   * - ``test=core_reset_port``
+     - ``rst_n`` falls 4.0 to 14.3 ns into the ready cycle of a write and of a
+       read. The outputs change only at ``s_axi_aclk`` edges, a master that
+       sees them 6 ns late gets a response for every access it counts as
+       taken, and the port serves the next access.
+     - P4
 
 The VC restarts in ``test=single_vc`` came from a fault in which a restart,
 a descriptor request and its grant met in one cycle, so the generator took
@@ -143,6 +162,17 @@ entry 23. The core reset with ``test_mode`` high must leave the time base two
 cycles further on than a functional reset does, because the two
 synchronizer stages are bypassed. A functional reset afterwards must bring
 the offset back.
+
+The last four runs form an extra bench of the same top in
+``signoff/batara_lct.toml``, since the bench has its twelve runs. They build
+their frames and loop actions in the bench instead of reading a case.
+``scripts/reset_skew_sim.sh`` builds the same bench with ``RESET_SKEW`` and
+runs ``test=port_reset_exec`` (row P5). It forces the input of one of the two
+synchronizers of ``s_axi_aresetn`` to follow the pin 2.5 ns late, in both
+orders, so it reaches inside the design and stays out of the sign-off bench.
+It sweeps the reset's fall over a descriptor high-half, an injection entry and
+a ``SLOT_CYCLES`` write, and checks that each target holds its old or its new
+value and that the next access is served.
 
 Requests that meet
 ------------------
