@@ -358,8 +358,10 @@ four on the east edge.
 RTL freeze
 ----------
 
-The RTL is frozen at ``843d13a``, whose last change made a restarted VC
-fetch its descriptor again. From freeze on, an RTL change needs a reason
+The RTL was frozen at ``843d13a``, whose last change made a restarted VC
+fetch its descriptor again. Since then it has changed once, at ``88fa0e3``,
+for the five faults of rows P1 to P5 in ``design_review.rst``, and the block
+was laid out again from it. From freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names
 that reason. CI runs coverage (90% of lines and of branches) and mutants
 with the bench from freeze on. Timing closure after freeze is done in the
