@@ -12,7 +12,7 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF := signoff run signoff/batara_lct.toml
 
-.PHONY: all synth floorplan global_place place cts route final eco clock signoff checks ci model FORCE
+.PHONY: all synth floorplan global_place place cts route final eco clock fix signoff checks ci model FORCE
 
 all: final
 
@@ -151,6 +151,28 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 	$(ORFS) FLOW_VARIANT=clock do-finish do-gds
 	touch $@
 
+# Last timing round on the clock database: flow variant fix
+# The clock layers passes route the clock trunks again, and the data nets
+# that they push aside can come out longer. In run 29 one such net behind an
+# sg13g2_buf_1 (u_desc_ram rdata[26], 265 fF) took the clock database from
+# +0.06 ns at the clock round's estimate to -0.42 ns at sign-off, with 41
+# endpoints over. One more ECO round on the clock database mends these, with
+# a wider setup margin, since no round follows it.
+FIX_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix
+FIX_SETUP_MARGIN ?= 0.1
+DIGEST_FILES_fix = $(STAMPS)/clock.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/rules_setup.tcl
+$(STAMPS)/fix.digest: $(STAMPS)/clock.done
+fix: $(STAMPS)/fix.done
+
+$(STAMPS)/fix.done: $(STAMPS)/fix.digest
+	rm -rf $(FIX_RESULTS)
+	$(ORFS) FLOW_VARIANT=fix ECO_SOURCE_DIR=$(CLOCK_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS) FLOW_VARIANT=fix ECO_SOURCE_DIR=$(CLOCK_RESULTS) ECO_SETUP_MARGIN=$(FIX_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=fix do-finish do-gds
+	touch $@
+
 # Hand-off views, sign-off of the final database, then the project's own checks
 # The views come first, since sign-off compares the committed ones with them
 # ([[rebuilt]]). The checks run even when the command fails, so that one run
@@ -160,7 +182,7 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 # and so every stage's digest. The command takes --release or --record, not
 # both; the record (runs/signoff.csv) is written by a run of its own.
 SIGNOFF_FLAGS ?=
-signoff: clock
+signoff: fix
 	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Continuous integration
