@@ -158,15 +158,16 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 # +0.06 ns at the clock round's estimate to -0.42 ns at sign-off, with 41
 # endpoints over. A round sized that buffer up, but repair_timing put a new
 # sg13g2_buf_1 on the same long net, whose wire it timed from placement, and
-# sign-off read -0.42 ns again; a second round sized that one up. Both left
-# two hold endpoints at -0.015 ns, which the third round (hold_round.tcl)
-# gives delay cells. Each round extracts the one before, with a wider setup
-# margin than make eco's.
+# sign-off read -0.42 ns again; a second round sized that one up, and the
+# next buffer of the chain came out at -0.48 ns. Both left two hold
+# endpoints at -0.015 ns. The third round (last_round.tcl) sizes up every
+# weak buffer with a slow output and gives those endpoints delay cells. Each
+# round extracts the one before, with a wider setup margin than make eco's.
 FIX1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix1
 FIX2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix2
 FIX_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix
 FIX_SETUP_MARGIN ?= 0.1
-DIGEST_FILES_fix = $(STAMPS)/clock.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/hold_round.tcl \
+DIGEST_FILES_fix = $(STAMPS)/clock.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/last_round.tcl \
   flow/scripts/rules_setup.tcl
 $(STAMPS)/fix.digest: $(STAMPS)/clock.done
 fix: $(STAMPS)/fix.done
@@ -183,7 +184,7 @@ $(STAMPS)/fix.done: $(STAMPS)/fix.digest
 	rm -rf $(FIX1_RESULTS) $(FIX2_RESULTS) $(FIX_RESULTS)
 	$(call FIX_ROUND,fix1,$(CLOCK_RESULTS),eco.tcl)
 	$(call FIX_ROUND,fix2,$(FIX1_RESULTS),eco.tcl)
-	$(call FIX_ROUND,fix,$(FIX2_RESULTS),hold_round.tcl)
+	$(call FIX_ROUND,fix,$(FIX2_RESULTS),last_round.tcl)
 	$(ORFS) FLOW_VARIANT=fix do-finish do-gds
 	touch $@
 
