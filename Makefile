@@ -12,7 +12,7 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF := signoff run signoff/batara_lct.toml
 
-.PHONY: all synth floorplan global_place place cts route final eco clock fix signoff checks ci model FORCE
+.PHONY: all synth floorplan global_place place cts route final eco clock signoff checks ci model FORCE
 
 all: final
 
@@ -151,43 +151,6 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 	$(ORFS) FLOW_VARIANT=clock do-finish do-gds
 	touch $@
 
-# Last timing rounds on the clock database: flow variants fix1, fix2, fix
-# The clock layers passes route the clock trunks again, and the data nets
-# that they push aside can come out longer. In run 29 one such net behind an
-# sg13g2_buf_1 (u_desc_ram rdata[26], 265 fF) took the clock database from
-# +0.06 ns at the clock round's estimate to -0.42 ns at sign-off, with 41
-# endpoints over. A round sized that buffer up, but repair_timing put a new
-# sg13g2_buf_1 on the same long net, whose wire it timed from placement, and
-# sign-off read -0.42 ns again; a second round sized that one up, and the
-# next buffer of the chain came out at -0.48 ns. Both left two hold
-# endpoints at -0.015 ns. The third round (last_round.tcl) sizes up every
-# weak buffer with a slow output and gives those endpoints delay cells. Each
-# round extracts the one before, with a wider setup margin than make eco's.
-FIX1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix1
-FIX2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix2
-FIX_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/fix
-FIX_SETUP_MARGIN ?= 0.1
-DIGEST_FILES_fix = $(STAMPS)/clock.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/last_round.tcl \
-  flow/scripts/rules_setup.tcl
-$(STAMPS)/fix.digest: $(STAMPS)/clock.done
-fix: $(STAMPS)/fix.done
-
-# One round: FIX_ROUND(variant, source results folder, script)
-define FIX_ROUND
-	$(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE_DIR=$(2) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE_DIR=$(2) ECO_SETUP_MARGIN=$(FIX_SETUP_MARGIN) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3) RUN_LOG_NAME_STEM=5_4_eco run
-endef
-
-$(STAMPS)/fix.done: $(STAMPS)/fix.digest
-	rm -rf $(FIX1_RESULTS) $(FIX2_RESULTS) $(FIX_RESULTS)
-	$(call FIX_ROUND,fix1,$(CLOCK_RESULTS),eco.tcl)
-	$(call FIX_ROUND,fix2,$(FIX1_RESULTS),eco.tcl)
-	$(call FIX_ROUND,fix,$(FIX2_RESULTS),last_round.tcl)
-	$(ORFS) FLOW_VARIANT=fix do-finish do-gds
-	touch $@
-
 # Hand-off views, sign-off of the final database, then the project's own checks
 # The views come first, since sign-off compares the committed ones with them
 # ([[rebuilt]]). The checks run even when the command fails, so that one run
@@ -197,7 +160,7 @@ $(STAMPS)/fix.done: $(STAMPS)/fix.digest
 # and so every stage's digest. The command takes --release or --record, not
 # both; the record (runs/signoff.csv) is written by a run of its own.
 SIGNOFF_FLAGS ?=
-signoff: fix
+signoff: clock
 	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Continuous integration

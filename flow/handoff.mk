@@ -6,10 +6,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# The signed-off database is the fix variant's: the timing ECO's rounds, the
-# clock round and the clock layers (make clock), then the last timing round
-# (make fix)
-SIGNED_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/fix
+# The signed-off database is the clock variant's: the timing ECO's rounds,
+# then the clock round and the clock layers (make clock)
+SIGNED_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/clock
 HANDOFF_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(SIGNED_RESULTS)/6_final.gds
 HANDOFF_FLOORPLAN ?= $(RESULTS)/floorplan

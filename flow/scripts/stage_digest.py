@@ -27,7 +27,6 @@ STAGES = {
     "final": {"final"},
     "eco": {"grt", "route", "final"},
     "clock": {"grt", "route", "final"},
-    "fix": {"grt", "route", "final"},
 }
 
 # Steps named by the PRE_ and POST_ hooks
