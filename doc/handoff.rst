@@ -258,7 +258,12 @@ script lists each case and fails if any check passes.
 What has been run
 -----------------
 
-The checks below ran on run 26's database (``6_final.odb`` of the clock
+The views under ``views/`` are run 29's, written by ``make handoff`` from
+its clock database (the repaired RTL of ``88fa0e3``), which is not signed
+off: setup -0.418 ns and hold -0.015 ns at sign-off. Its rules report shows
+3 clock nets above the leaf level off Metal4 and Metal5. ``make checks``
+and ``make checks-fail`` were not run on it. The checks below ran on run
+26's database, release 1.3, of the RTL before the repairs (``6_final.odb`` of the clock
 variant, after the four ECO rounds and the clock stage, flow of
 ``a5ffb09`` built in a fresh clone on a new machine), within ``make
 signoff`` at ``ae6d677``, so that the bench check read that run's sign-off

@@ -161,7 +161,9 @@ The block's timing assumed the following at its pins:
 
 The chip's tree must be balanced to the block's insertion delay. The timing
 models carry it as their clock-tree arcs, the earliest and latest clock
-arrival over every register and SRAM clock pin (run 10, rising edge):
+arrival over every register and SRAM clock pin (run 29's models, under
+``views/``, rising edge). Run 29 is not signed off (README), so these
+figures move with its closure.
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +172,14 @@ arrival over every register and SRAM clock pin (run 10, rising edge):
      - ``clk``
      - ``s_axi_aclk``
    * - slow
-     - 0.605 to 2.072 ns
-     - 1.783 to 1.809 ns
+     - 0.620 to 2.012 ns
+     - 1.732 to 1.748 ns
    * - typ
-     - 0.398 to 1.444 ns
-     - 1.151 to 1.176 ns
+     - 0.407 to 1.391 ns
+     - 1.114 to 1.129 ns
    * - fast
-     - 0.280 to 1.083 ns
-     - 0.818 to 0.844 ns
+     - 0.287 to 1.038 ns
+     - 0.790 to 0.805 ns
 
 The earliest ``clk`` arrivals are the SRAM clock pins, which are clocked about
 1 ns ahead of their registers on purpose. Over the registers alone, run 11's

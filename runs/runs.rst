@@ -279,3 +279,12 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (detailed route)
      - 1.90 (design area at global route)
+   * - `29 <29_rtl_repairs.rst>`_
+     - ``88fa0e3`` (repaired RTL, release 1.3's flow), fresh clone, empty build folder, 8 threads; last rounds of ``runs/29_fix_rounds.patch``
+     - RTL to GDS with four ECO rounds and the clock stage; sign-off (not ``--release``) on the clock database; three rounds after it, not kept
+     - -0.418 (sign-off, clock database); -0.95 routed base (extracted); -0.92 after the last rounds
+     - -4.54 (sign-off); -17.19 routed base
+     - -0.0146 (sign-off)
+     - 0
+     - 0 (detailed route)
+     - 1.91 (design area with macros)

@@ -9,22 +9,27 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Release 1.3** is tagged `v1.3` (`8f502ad`). It takes the flow's repair
-at global route into the base flow (run 20), so that the routed base reads
--0.35 ns setup at sign-off's extraction instead of -1.74 ns, and it is the
-first release whose `make signoff` ran from a clean checkout since release
-1.1 (run 21). The machine has since been replaced, and run 26
-(`runs/26_new_machine_release.rst`) built the release once more from a
-fresh clone into an empty build folder, with the sign-off command at
-version 1.6d. Its database differs from run 21's by 5 of 69,783 Metal5
-shapes and 47 um of wire, so sign-off's `rebuilt` check failed on the
-committed rules report; the views were written again from run 26's
-database (`ae6d677`), and `signoff run --release` then gave **SIGNOFF
-PASS, 31 checks** at `ae6d677`: setup +0.077 ns, hold +0.053 ns, static IR
-drop 0.51% (6.1 mV), as in run 21. `make checks` passed every check but
-one: the SRAM net target (`make check-sram_nets`) finds 53 of 1,483 SRAM
-port nets routed over 1.5 times their half-perimeter, and stands in
-`signoff/pending`.
+**The repaired RTL is not signed off.** The RTL changed under the freeze
+rule at `88fa0e3` for five faults found at the ports (rows P1 to P5 of
+`doc/design_review.rst`: loss time-out sweeps, `LOSS_TIMEOUT` written to 0,
+injection entries in a row, and the register port's reset crossings), each
+with a test that fails before the repair and passes after it. Run 29
+(`runs/29_rtl_repairs.rst`) laid the block out again from synthesis with
+release 1.3's flow. Its clock database reads -0.418 ns setup at the slow
+corner (41 endpoints, TNS -4.54 ns) and -0.0146 ns hold at the fast corner
+(2 endpoints) at sign-off, and stands in `signoff/pending`. One attempt at
+ECO rounds after the clock stage made it worse and is kept as
+`runs/29_fix_rounds.patch`, outside the flow. The hand-off views under
+`views/` are run 29's, from that database, so they are not signed-off
+views either.
+
+**Release 1.3** (`v1.3`, `8f502ad`) is the last signed-off release, of the
+RTL before the repairs. Run 26 (`runs/26_new_machine_release.rst`) built it
+once more on the present machine, and `signoff run --release` gave
+**SIGNOFF PASS, 31 checks** at `ae6d677`: setup +0.077 ns, hold +0.053 ns,
+static IR drop 0.51% (6.1 mV). Its `make checks` passed every check but the
+SRAM net target (`make check-sram_nets`: 53 of 1,483 SRAM port nets routed
+over 1.5 times their half-perimeter), which stands in `signoff/pending`.
 
 Release 1.2 (`03bd79a`, `v1.2`, run 19) kept every clock trunk on Metal4
 and Metal5 with the clock layers passes of `make clock`.
@@ -34,7 +39,7 @@ clock-tree targets, with 76 clock shapes left; release 1.0 (`970f824`,
 checkout. The kit's extra DRC deck is not run on this block (below), and
 the pin order is delivered but not yet accepted by the lane block's owner.
 
-![layout of the run-26 clock database](runs/26_new_machine_release.png)
+![layout of the run-29 clock database](runs/29_rtl_repairs.png)
 
 ## Targets
 
@@ -48,26 +53,28 @@ the pin order is delivered but not yet accepted by the lane block's owner.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.077 ns after four ECO rounds and the clock stage; -0.35 ns on the routed base before the ECO (-1.74 ns before run 20) | run 26, `ae6d677` (run 21: the same; run 19: +0.049) |
-| hold, fast and slow corners | WNS >= 0 | +0.053 ns (+0.018 ns in release 1.0) | runs 21 and 26 |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | **not met for the repaired RTL**: -0.418 ns, 41 endpoints (run 29, sign-off `--only slack` on the clock database; routed base -0.95 ns); release 1.3: +0.077 ns after four ECO rounds and the clock stage; -0.35 ns on the routed base before the ECO (-1.74 ns before run 20) | run 26, `ae6d677` (run 21: the same; run 19: +0.049) |
+| hold, fast and slow corners | WNS >= 0 | **not met for the repaired RTL**: -0.0146 ns, 2 endpoints (run 29); release 1.3: +0.053 ns (+0.018 ns in release 1.0) | run 29 at `88fa0e3`; runs 21 and 26 |
 | slew, load, fanout | Liberty and SDC limits | met | runs 21 and 26 |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
 | static IR drop | 3% per rail | 0.51% (6.1 mV) (sign-off) | runs 21 and 26 |
 | LVS, antennas, routing, grid | clean | pass (whole sign-off) | runs 21 and 26 |
 | DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | runs 21 and 26 |
-| coverage | 90% of lines and branches | 100% and 99.71% | runs 21 and 26 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 20; the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | runs 21 and 26 |
+| coverage | 90% of lines and branches | 100% and 99.4% by the bench alone (repaired RTL) | `signoff --only coverage` at `8893d6f`; runs 21 and 26: 100% and 99.71% |
+| mutants | 26 of 30, 14 of 20 in control logic | repaired RTL: 27 and 17, with three new control survivors not yet answered (below); release 1.3: 27 and 20, the three survivors proven equivalent (`scripts/mutant_proofs.sh`) | `signoff --only mutants` at `695bea0`; runs 21 and 26 |
 | clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | runs 21 and 26, `make checks` |
 | clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.688 (run 21: 0.674), mean insertion 1.710; s_axi_aclk -0.031 ns (fast -0.011); SRAMs 0.913 to 1.008 ns ahead | run 26, `make checks` |
 | SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 53 of 1,483 over, worst 4.61 times (`u_log_data_ram` `A_DIN[27]`); trials: 7 of 1,482 on a routed base at -1.55 ns (run 23), 8 of 1,482 on a routed base at -0.49 ns whose ECO diverges (run 28) | runs 21 and 26, `make check-sram_nets`; run 23 at `df155a3`, run 28 at `63fd0ff` |
-| sign-off | SIGNOFF PASS | `signoff run --release`: SIGNOFF PASS, 31 checks, from a clean checkout | run 26, `ae6d677` (signoff 1.6d); run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
+| sign-off | SIGNOFF PASS | repaired RTL: not signed off (run 29, slack in `signoff/pending`); release 1.3: `signoff run --release`, SIGNOFF PASS, 31 checks, from a clean checkout | run 26, `ae6d677` (signoff 1.6d); run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table, the full RTL at six VCs, the reference model and the
-self-checking testbench (twelve runs, among them directed tests of where
+self-checking testbench (twelve runs and an extra bench of four directed
+tests of the repairs, with `scripts/reset_skew_sim.sh` for the register
+port reset's two synchronizers; among them directed tests of where
 requests meet, `test=meet`; coverage and mutants pass, and the three
 surviving mutants are proven equivalent by `scripts/mutant_proofs.sh`), the
 Murphi models of the receive window, the constraints for both modes, the
@@ -84,7 +91,8 @@ committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
 `make checks-fail`, 33 of 33 cases on the databases of runs 21 and 26).
 
-The RTL is frozen at `843d13a` (`doc/plan.rst`, section RTL freeze).
+The RTL was frozen at `843d13a` and changed under the freeze rule at
+`88fa0e3` for findings P1 to P5 (`doc/plan.rst`, section RTL freeze).
 
 The kit's extra DRC deck is not run on this block. Its latch-up rules
 (LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
@@ -93,11 +101,27 @@ this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 kit's main deck runs on every sign-off (runs 21 and 26: 0
 violations).
 
-`signoff/pending` holds one row, the SRAM net target (`sram_nets`): every
+`signoff/pending` holds two rows. `batara_lct:slack` is run 29's setup
+and hold on the repaired RTL. The other, the SRAM net target (`sram_nets`), dates from release 1.3: every
 check of the command passes, and so does every own check in `make checks`
 but `check-sram_nets` (runs 21 and 26).
 
-Open: the SRAM port nets, after four attempts. A macro's interface
+Open: timing closure of the repaired RTL (run 29). The routed base read
+-0.95 ns at extraction against release 1.3's -0.35 ns, the four ECO rounds
+and the clock round took it to -0.16 ns, and the clock layers passes left
+`u_desc_ram` read data behind a chain of wire buffers whose last
+`sg13g2_buf_1` drives 265 fF: -0.418 ns at sign-off. Three ECO rounds on
+the clock database (`runs/29_fix_rounds.patch`) chased that net one buffer
+at a time and ended at -0.92 ns, so they are not in the flow. The
+causes named in runs 27 and 28 (the global-route wire model, new buffers
+timed from placement) are what is left to try. The mutant draw changed
+with the repaired `vc_checker` lines, and three control survivors
+(`stats_counter.sv:215` restart stuck at 0, `vc_checker.sv:288`
+`waiting_q` stuck at 1 in the quiet count's restart, `vc_checker.sv:242`
+the `seq_q` load condition) have neither a better test nor a proof yet;
+the bars pass with them (17 of 20).
+
+Also open: the SRAM port nets, after four attempts. A macro's interface
 registers belong in front of its pins, and 53 of the 1,483 nets on SRAM
 data, address and control pins are routed over 1.5 times their
 half-perimeter on the signed-off database. 44 of them are data-in nets of
@@ -133,9 +157,9 @@ branch `grt-rc`, 4 threads), took the routed base from -0.354 to -0.315 ns
 and its TNS from -6.63 to -2.94 ns. It is not in the released flow, which
 would need a new release run.
 
-Since repair at global route joined the base flow (run 20), the routed
-base reads -0.35 ns setup at sign-off's extraction (TNS -6.63 ns), against
--1.74 ns before. `make eco` still runs four rounds, because each round of
+Since repair at global route joined the base flow (run 20), release 1.3's
+routed base reads -0.35 ns setup at sign-off's extraction (TNS -6.63 ns),
+against -1.74 ns before; the repaired RTL's reads -0.95 ns (run 29). `make eco` still runs four rounds, because each round of
 runs 20, 21 and 26 found slew, load, hold or setup work under the flow's
 margins.
 
@@ -153,6 +177,7 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/batara_lct.toml --only lock,design,bench,coverage,mutants`,
+`scripts/reset_skew_sim.sh`,
 the flow through detailed placement, `signoff --early` on the placed
 database, and the floorplan check. `.ci/run` in a fresh clone with an
 empty `HOME`, mutants and coverage included, passed in 15 minutes at
@@ -182,7 +207,7 @@ Verilog.
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | bench inputs written by `model/make_cases.py` |
 | `flow/` | constraints by mode, ORFS configuration, floorplan and flow scripts |
-| `scripts/` | floorplan check, scan shift and four-state simulations, targets, layout picture, SRAM net detours (`sram_nets.tcl`), wire-model fits and the global route against extraction (`wire_rc_fit.py`, `grt_rc_fit.py`, `route_correlation.tcl`) |
+| `scripts/` | floorplan check, scan shift, four-state and register port reset skew (`reset_skew_sim.sh`) simulations, targets, layout picture, SRAM net detours (`sram_nets.tcl`), wire-model fits and the global route against extraction (`wire_rc_fit.py`, `grt_rc_fit.py`, `route_correlation.tcl`) |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification (`plan.rst`), interface, floorplan, hand-off views, model checking, tests, design review |
-| `runs/` | run table and run records |
+| `runs/` | run table and run records; patches of flow changes that are not in the flow, each applying at the commit its record names (`29_fix_rounds.patch` at `695bea0`) |
