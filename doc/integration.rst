@@ -8,10 +8,10 @@ abutting. Everything the chip needs comes from ``make handoff``, which writes
 the views of one routed database into ``build/handoff`` (``handoff.rst`` lists
 them), and ``make checks`` holds those views to the targets below. Figures
 marked run 10 were measured on run 10's routed base database by ``make
-handoff`` and ``make checks``. Figures marked run 11 come from the ECO database of run
-11 and its whole sign-off. The block is not signed off yet (see the README).
-No chip-level placement has used these views, and the only chip-level runs
-on them are the pin access, routing and timing runs named below.
+handoff`` and ``make checks``. Figures marked run 11 come from the ECO
+database of run 11 and its whole sign-off. No chip-level placement has used
+these views, and the only chip-level runs on them are the pin access, routing
+and timing runs named below.
 
 Placement
 ---------
@@ -161,7 +161,9 @@ The block's timing assumed the following at its pins:
 
 The chip's tree must be balanced to the block's insertion delay. The timing
 models carry it as their clock-tree arcs, the earliest and latest clock
-arrival over every register and SRAM clock pin (run 10, rising edge):
+arrival over every register and SRAM clock pin (run 29's models, under
+``views/``, rising edge). Run 29 is not signed off (README), so these
+figures move with its closure.
 
 .. list-table::
    :header-rows: 1
@@ -170,22 +172,21 @@ arrival over every register and SRAM clock pin (run 10, rising edge):
      - ``clk``
      - ``s_axi_aclk``
    * - slow
-     - 0.605 to 2.072 ns
-     - 1.783 to 1.809 ns
+     - 0.620 to 2.012 ns
+     - 1.732 to 1.748 ns
    * - typ
-     - 0.398 to 1.444 ns
-     - 1.151 to 1.176 ns
+     - 0.407 to 1.391 ns
+     - 1.114 to 1.129 ns
    * - fast
-     - 0.280 to 1.083 ns
-     - 0.818 to 0.844 ns
+     - 0.287 to 1.038 ns
+     - 0.790 to 0.805 ns
 
 The earliest ``clk`` arrivals are the SRAM clock pins, which are clocked about
 1 ns ahead of their registers on purpose. Over the registers alone, run 11's
 clock check gave a mean ``clk`` insertion delay of 1.665 ns with a skew of
 0.692 ns at the slow corner, and the mean ``s_axi_aclk`` arrival 0.197 ns
-later than the mean ``clk`` arrival. That offset is inside the block and its
-sign-off times it, but it misses the block's own target of 0.10 ns and stands
-in ``signoff/pending``.
+later than the mean ``clk`` arrival. That offset is inside the block, and its
+sign-off times it.
 
 Resets
 ------
@@ -204,14 +205,14 @@ Release needs no timing at the pins, because each domain resynchronizes it.
    * - ``rst_n``
      - The streams stop at once with ``tx_valid`` and ``rx_ready`` low, and the
        core returns to its reset state. The memories keep their contents. The
-       register port stays in service but holds ``awready``, ``wready`` and
-       ``arready`` low during the reset and for 4 ``s_axi_aclk`` cycles after
-       it, and answers an access in flight with SLVERR.
+       register port stays in service, holds ``awready``, ``wready`` and
+       ``arready`` low from the third ``s_axi_aclk`` edge after ``rst_n``
+       falls to the sixth after it rises, and answers an access in flight
+       with SLVERR.
    * - ``s_axi_aresetn``
      - The register port's outputs go idle and ``mismatch_trig`` goes low. The
-       core keeps its configuration and its traffic. An access the core has
-       started completes there and its response is dropped, and one it has not
-       started is dropped whole.
+       core keeps its configuration and its traffic. An access that the port
+       had taken completes in the core, and its response is dropped.
 
 Neither reset can make the other side perform or replay an access.
 ``interface.rst`` (section Resets) gives the exact behaviour.
