@@ -124,22 +124,39 @@ Sign-off of the clock database
 ------------------------------
 
 ``signoff run signoff/batara_lct.toml -j 8`` on the clock database, at
-``64bbbeb``, while the views were being written (so ``rebuilt`` could not
-run)::
+``64bbbeb``, started while the views were being written::
 
     PASS  lock, design, structure, size, placement, equiv, antenna, grid,
           crossings, bench, parasitics, electrical, corners, macros,
-          coverage, power, routing, constrained, clocks, exceptions, sdc
+          coverage, power, routing, constrained, clocks, exceptions, sdc,
+          ir, gatesim, lvs, drc, mutants, rtl, goals
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/handoff/batara_lct.lef
     FAIL  slack        33 of 36 items passed, 393 s
             fail setup/func/slow_1p08V_125C: -0.41809 ns ... 41 of 18829 endpoints miss, by 4.542 ns in all
             fail hold/func/fast_1p32V_m40C: -0.014548 ns ... 2 of 18825 endpoints miss, by 0.02663 ns in all
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: -0.41809, recorded as 0.077383 (within 0.145)
+    SIGNOFF FAIL batara_lct (not signed off): 28 passed; failed: slack, rebuilt, record
 
-The checks that came later in that run (IR drop, mutants, gate-level
-simulation, LVS, DRC, RTL against netlist) had not finished when this
-record was written. The views under ``views/`` were written from this
-database by ``make handoff``; its rules report counts 3 clock nets above
-the leaf level off Metal4 and Metal5 (release 1.3: 0). ``make checks`` was
-not run.
+Static IR drop 0.44% (5.26 mV), DRC 0 in the main deck, wire 4,428,469 um,
+power 130.34 mW, mutants 90% and 85%. ``rebuilt`` ran before the views
+existed; the views were then written by ``make handoff`` from this
+database and committed. ``record`` compares with ``runs/signoff.csv``,
+which is still release 1.3's run 26.
+
+``make -k checks`` on the same database and views
+(``SIGNOFF_REPORT`` pointed at that run's report)::
+
+    PASS xprop (RTL and netlist), utilization, scan shift (8 chains, 1446 cycles at 40 ns),
+         pins, pin-order, abstract, views, models, reset_skew
+    FAIL rules: clock 3, padding 0, tracks 0
+    FAIL clocks: u_record_ram1.u_macro/A_CLK is 0.793 ns ahead of the mean clk arrival, target 0.8 to 1.2 ns
+    FAIL sram_nets: 50 of 1483 SRAM port nets detailed-routed over 1.5x their half-perimeter, worst 5.06x (u_log_data_ram.u_macro/A_DIN[24])
+    FAIL bench: no sign-off report at /var/cache/batara_run/so_full/report.json
+
+The bench check ran before that report was written. ``make checks-fail``
+was not run on this database.
 
 Tests
 -----

@@ -17,7 +17,13 @@ with a test that fails before the repair and passes after it. Run 29
 (`runs/29_rtl_repairs.rst`) laid the block out again from synthesis with
 release 1.3's flow. Its clock database reads -0.418 ns setup at the slow
 corner (41 endpoints, TNS -4.54 ns) and -0.0146 ns hold at the fast corner
-(2 endpoints) at sign-off, and stands in `signoff/pending`. One attempt at
+(2 endpoints) at sign-off, and stands in `signoff/pending`. Every other
+check of the whole sign-off run passed (28 of them, among them LVS, DRC,
+IR drop 0.44% and the RTL-to-netlist check) but `record`, which compares
+with release 1.3's record, and `rebuilt`, which ran before the views were
+written. `make checks` on run 29 misses the rules report (3 clock nets off
+Metal4 and Metal5), one SRAM clock lead (0.793 ns, target 0.8) and the SRAM
+nets (50 of 1,483 over, worst 5.06 times). One attempt at
 ECO rounds after the clock stage made it worse and is kept as
 `runs/29_fix_rounds.patch`, outside the flow. The hand-off views under
 `views/` are run 29's, from that database, so they are not signed-off
@@ -101,10 +107,12 @@ this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 kit's main deck runs on every sign-off (runs 21 and 26: 0
 violations).
 
-`signoff/pending` holds two rows. `batara_lct:slack` is run 29's setup
-and hold on the repaired RTL. The other, the SRAM net target (`sram_nets`), dates from release 1.3: every
-check of the command passes, and so does every own check in `make checks`
-but `check-sram_nets` (runs 21 and 26).
+`signoff/pending` holds five rows. Four are run 29's, on the repaired
+RTL: `batara_lct:slack` (setup and hold), `batara_lct:record` (the record
+is release 1.3's), `rules` (3 clock nets) and `clocks` (one SRAM lead). The
+SRAM net target (`sram_nets`) dates from release 1.3, where every check of
+the command passed, and so did every own check in `make checks` but
+`check-sram_nets` (runs 21 and 26); run 29 gives 50 of 1,483 nets over.
 
 Open: timing closure of the repaired RTL (run 29). The routed base read
 -0.95 ns at extraction against release 1.3's -0.35 ns, the four ECO rounds
