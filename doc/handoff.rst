@@ -261,8 +261,10 @@ What has been run
 The views under ``views/`` are run 29's, written by ``make handoff`` from
 its clock database (the repaired RTL of ``88fa0e3``), which is not signed
 off: setup -0.418 ns and hold -0.015 ns at sign-off. Its rules report shows
-3 clock nets above the leaf level off Metal4 and Metal5. ``make checks``
-and ``make checks-fail`` were not run on it. The checks below ran on run
+3 clock nets above the leaf level off Metal4 and Metal5. ``make checks`` on
+it passes but for the rules report, one SRAM clock lead (0.793 ns against
+0.8) and the SRAM nets (``runs/29_rtl_repairs.rst``); ``make checks-fail``
+was not run on it. The checks below ran on run
 26's database, release 1.3, of the RTL before the repairs (``6_final.odb`` of the clock
 variant, after the four ECO rounds and the clock stage, flow of
 ``a5ffb09`` built in a fresh clone on a new machine), within ``make
