@@ -12,7 +12,7 @@ STAMPS := $(WORK_HOME)/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME)
 SIGNOFF := signoff run signoff/batara_lct.toml
 
-.PHONY: all synth floorplan global_place place cts route final eco clock signoff checks ci model FORCE
+.PHONY: all synth floorplan global_place place cts route final eco clock closing signoff checks ci model FORCE
 
 all: final
 
@@ -131,6 +131,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 # remove $(STAMPS)/clock.digest.
 CLOCK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/clock
 CLOCK_LAYERS_PASSES := 1 2 3 4 5
+
+# Clock layers passes, the last session and GDS: CLOCK_LAYERS(variant)
+define CLOCK_LAYERS
+	for pass in $(CLOCK_LAYERS_PASSES); do \
+	  $(ORFS) FLOW_VARIANT=$(1) CLOCK_LAYERS_PASS=$$pass CLOCK_LAYERS_LAST=0 \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers_$$pass run || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=$(1) CLOCK_LAYERS_PASS=0 CLOCK_LAYERS_LAST=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers_finish run
+	$(ORFS) FLOW_VARIANT=$(1) do-finish do-gds
+endef
 DIGEST_FILES_clock = $(STAMPS)/eco.digest flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/clock_round.tcl \
   flow/scripts/clock_trim.tcl flow/scripts/clock_layers.tcl flow/scripts/clock_keepouts.tcl flow/scripts/rules_report.tcl flow/scripts/rules_setup.tcl
 $(STAMPS)/clock.digest: $(STAMPS)/eco.done
@@ -142,13 +153,29 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) FLOW_VARIANT=clock ECO_SOURCE_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_round.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	for pass in $(CLOCK_LAYERS_PASSES); do \
-	  $(ORFS) FLOW_VARIANT=clock CLOCK_LAYERS_PASS=$$pass CLOCK_LAYERS_LAST=0 \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers_$$pass run || exit 1; \
-	done
-	$(ORFS) FLOW_VARIANT=clock CLOCK_LAYERS_PASS=0 CLOCK_LAYERS_LAST=1 \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=5_5_clock_layers_finish run
-	$(ORFS) FLOW_VARIANT=clock do-finish do-gds
+	$(call CLOCK_LAYERS,clock)
+	touch $@
+
+# Closing round on the clock database: flow variant closing
+# Cells on paths short of setup are sized up, SRAM clock leaves that lead
+# too little are sized up, and register inputs short of hold get delay
+# cells, each timed on the extracted parasitics of the nets as routed and
+# with no new net on a long route (closing_round.tcl). The clock layers
+# passes then run again on the variant, and GDS follows. Sign-off, the
+# hand-off views and the checks read this variant.
+CLOSING_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/batara_lct/closing
+DIGEST_FILES_closing = $(STAMPS)/clock.digest flow/scripts/eco_extract.tcl flow/scripts/closing_round.tcl \
+  flow/scripts/clock_layers.tcl flow/scripts/clock_keepouts.tcl flow/scripts/rules_report.tcl flow/scripts/rules_setup.tcl
+$(STAMPS)/closing.digest: $(STAMPS)/clock.done
+closing: $(STAMPS)/closing.done
+
+$(STAMPS)/closing.done: $(STAMPS)/closing.digest
+	rm -rf $(CLOSING_RESULTS)
+	$(ORFS) FLOW_VARIANT=closing ECO_SOURCE_DIR=$(CLOCK_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS) FLOW_VARIANT=closing ECO_SOURCE_DIR=$(CLOCK_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/closing_round.tcl RUN_LOG_NAME_STEM=5_4_closing run
+	$(call CLOCK_LAYERS,closing)
 	touch $@
 
 # Hand-off views, sign-off of the final database, then the project's own checks
@@ -160,7 +187,7 @@ $(STAMPS)/clock.done: $(STAMPS)/clock.digest
 # and so every stage's digest. The command takes --release or --record, not
 # both; the record (runs/signoff.csv) is written by a run of its own.
 SIGNOFF_FLAGS ?=
-signoff: clock
+signoff: closing
 	status=0; $(MAKE) -k handoff || status=1; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Continuous integration

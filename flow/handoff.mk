@@ -6,9 +6,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# The signed-off database is the clock variant's: the timing ECO's rounds,
-# then the clock round and the clock layers (make clock)
-SIGNED_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/clock
+# The signed-off database is the closing variant's: the timing ECO's rounds,
+# the clock round and the clock layers (make clock), then the closing round
+# (make closing)
+SIGNED_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/closing
 HANDOFF_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(SIGNED_RESULTS)/6_final.gds
 HANDOFF_FLOORPLAN ?= $(RESULTS)/floorplan

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/batara_lct/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/batara_lct/clock/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/batara_lct/clock/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/batara_lct/closing/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/batara_lct/closing/6_final.gds"
 
 # The kit's extra rule deck is not run on this block. Its latch-up rules
 # (LU.c, LU.c1) run flat on one thread: on the 2340.96 x 1462.86 um die they

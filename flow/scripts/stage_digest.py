@@ -27,6 +27,7 @@ STAGES = {
     "final": {"final"},
     "eco": {"grt", "route", "final"},
     "clock": {"grt", "route", "final"},
+    "closing": {"grt", "route", "final"},
 }
 
 # Steps named by the PRE_ and POST_ hooks
