@@ -365,6 +365,43 @@ dict for {name net} $changed_nets {
   }
 }
 puts "closing: [llength $changed] cells new, moved or resized, [dict size $changed_nets] nets to route again"
+
+# Clock trunks off Metal4 and Metal5
+# The clock layers passes put keep-outs only on tracks that keep 0.6 um
+# from grid shapes. In run 29 a trunk (clknet_0_u_rx.g_vc[1].u_checker.clk)
+# ran on a Metal5 track that a grid via stack blocks for 4 um, and the
+# router passed under the stack on Metal3, 0.595 um from a grid via: every
+# pass left that jog where no keep-out went. Each shape that the rules
+# report finds off Metal4 and Metal5 gets an obstruction of its own
+# outline, which the routed wire showed to be clear of fixed shapes, and
+# its net is routed again. The obstructions go once the route is done.
+set ::env(RULES_REPORT) $::env(REPORTS_DIR)/rules_closing_before.rpt
+array unset ::row_cells
+catch {source [file join [file dirname [info script]] rules_report.tcl]}
+if {![file exists $::env(RULES_REPORT)] || ![info exists ::clock_wrong_shapes]} {
+  error "closing: the rules report $::env(RULES_REPORT) was not written"
+}
+set tech [[ord::get_db] getTech]
+set closing_obstructions {}
+set clock_nets {}
+foreach shape $::clock_wrong_shapes {
+  lassign $shape name layer_name xlo ylo xhi yhi
+  set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer_name] $xlo $ylo $xhi $yhi]
+  lappend closing_obstructions $obstruction
+  dict set clock_nets $name 1
+  puts "closing: obstruction on $layer_name at $xlo $ylo $xhi $yhi for $name"
+}
+foreach name [dict keys $clock_nets] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    error "closing: no net $name"
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "closing: [dict size $clock_nets] clock nets off Metal4 and Metal5 routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_closing.rpt
 
 set_thread_count $::env(NUM_CORES)
@@ -378,6 +415,9 @@ while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/closing_antennas.log
+foreach obstruction $closing_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # rules_setup.tcl's padding is cleared ahead of the fill, as in eco.tcl
 set_placement_padding -masters $padded -left 0 -right 0
