@@ -367,7 +367,10 @@ chain, a late SRAM leaf becomes a ``sg13g2_buf_16`` repeater half way along
 its branch wire, and a register that early moves to the nearest leaf net of
 its trunk. The stage then routes again the clock trunks that the rules
 report finds off Metal4 and Metal5 (``flow/scripts/clock_layers.tcl``,
-below).
+below). The clock layers passes move the wires of the SRAM branches, so
+the closing round checks the SRAM leads once more and sizes up a leaf
+buffer whose pin leads by less than 0.85 ns (run 30: ``u_record_ram1``
+from 0.793 to 0.868 ns in ``make check-clocks``, and three others).
 
 The chip's tree is balanced to this block's insertion delay, so the
 insertion delay is a hand-off figure. The targets below are judged on the
@@ -445,6 +448,17 @@ found, and ``make clock`` ends with a clock layers step
   before left (``flow/scripts/clock_keepouts.tcl``) and routes those trunks
   again; the obstructions are removed before the fill. Run 19: 76 shapes
   to 27, 4 and 0, every pass routed clean.
+
+A keep-out goes only where it keeps 0.6 um from grid shapes, so a jog
+closer to a grid via than that is never shut. In run 29 one trunk kept a
+3 um Metal3 jog 0.595 um from a rail stack's via through every pass. The
+closing round (``make closing``, ``flow/scripts/closing_round.tcl``) that
+ends the flow gives each shape that the rules report still finds an
+obstruction of its own outline, which the routed wire shows to be clear of
+fixed shapes, and routes the net again. The clock layers passes then run
+once more on its database (run 30: 99 shapes, most of them on a branch
+that the round's resized SRAM leaves put back to the router, to 13, 14, 3
+and 0).
 
 The rules report on the signed-off database of run 19 reads 0 on all three
 rules: 565 clock trunks, all routed; 10,283 cells with six or more signal

@@ -3,7 +3,8 @@ Hand-off views
 
 Chip integration gets ``batara_lct`` as a hard block. ``make handoff`` writes
 its views from the final database (``6_final.odb`` of the flow variant
-``clock``, which ``make clock`` builds after the ECO rounds of ``make eco``)
+``closing``, which ``make closing`` builds after the ECO rounds of ``make
+eco`` and the clock stage of ``make clock``)
 into ``build/handoff``,
 and ``make checks`` holds the block to the targets that the sign-off command
 does not measure. Every view is written by a script in ``flow/scripts`` from

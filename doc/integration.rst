@@ -161,9 +161,8 @@ The block's timing assumed the following at its pins:
 
 The chip's tree must be balanced to the block's insertion delay. The timing
 models carry it as their clock-tree arcs, the earliest and latest clock
-arrival over every register and SRAM clock pin (run 29's models, under
-``views/``, rising edge). Run 29 is not signed off (README), so these
-figures move with its closure.
+arrival over every register and SRAM clock pin (run 30's models, under
+``views/``, rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -172,13 +171,13 @@ figures move with its closure.
      - ``clk``
      - ``s_axi_aclk``
    * - slow
-     - 0.620 to 2.012 ns
+     - 0.621 to 2.012 ns
      - 1.732 to 1.748 ns
    * - typ
-     - 0.407 to 1.391 ns
+     - 0.408 to 1.391 ns
      - 1.114 to 1.129 ns
    * - fast
-     - 0.287 to 1.038 ns
+     - 0.288 to 1.038 ns
      - 0.790 to 0.805 ns
 
 The earliest ``clk`` arrivals are the SRAM clock pins, which are clocked about
