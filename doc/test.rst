@@ -143,6 +143,19 @@ gives what each run drives and which row of ``design_review.rst`` it covers.
        sees them 6 ns late gets a response for every access it counts as
        taken, and the port serves the next access.
      - P4
+   * - ``test=timeout_idle_words``
+     - VC 0 has no open number when it gets the SOF, stamp and 250 payload
+       words of a frame that never ends. It then sends four frames, which
+       return about 110 cycles after their grants with ``LOSS_TIMEOUT`` at
+       200. All eight frames of the run must be in order, with none lost or
+       late, and the framing count must match the bench's.
+     - R7
+   * - ``test=stats_clear_stopped``
+     - VC 4 sends a run of 12 frames and stops. ``stats_clear`` is written 0
+       to 60 cycles after its last word on the pins, in steps of 4, which
+       spreads it over the transmit sweep's 50-cycle round. Frames and words
+       sent by VC 4 must read 0 once ``STATUS.stats_busy`` falls.
+     -
 
 The VC restarts in ``test=single_vc`` came from a fault in which a restart,
 a descriptor request and its grant met in one cycle, so the generator took
@@ -163,7 +176,7 @@ cycles further on than a functional reset does, because the two
 synchronizer stages are bypassed. A functional reset afterwards must bring
 the offset back.
 
-The last four runs form an extra bench of the same top in
+The last six runs form an extra bench of the same top in
 ``signoff/batara_lct.toml``, since the bench has its twelve runs. They build
 their frames and loop actions in the bench instead of reading a case.
 ``scripts/reset_skew_sim.sh`` builds the same bench with ``RESET_SKEW`` and

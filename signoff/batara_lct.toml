@@ -117,4 +117,5 @@ top = "batara_lct_tb"
 files = ["tb/batara_tb_pkg.sv", "tb/axil_master.sv", "tb/tx_monitor.sv", "tb/link_partner.sv",
          "tb/rx_monitor.sv", "tb/batara_lct_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=sweep_restart", "+test=timeout_zero", "+test=inject_row", "+test=core_reset_port"]
+plusargs = ["+test=sweep_restart", "+test=timeout_zero", "+test=inject_row", "+test=core_reset_port",
+            "+test=timeout_idle_words", "+test=stats_clear_stopped"]

@@ -1,10 +1,12 @@
-// Directed tests of the testbench top: loss time-out, injection order, resets at the register port
+// Directed tests of the testbench top: loss time-out, injection order, resets at the register port,
+// statistics clear
 
 function automatic bit directed_test(input string name);
 `ifdef RESET_SKEW
   if (name == "port_reset_exec") return 1;
 `endif
-  return name == "sweep_restart" || name == "timeout_zero" || name == "inject_row" || name == "core_reset_port";
+  return name == "sweep_restart" || name == "timeout_zero" || name == "inject_row" || name == "core_reset_port" ||
+         name == "timeout_idle_words" || name == "stats_clear_stopped";
 endfunction
 
 // Frame table of a VC that runs one descriptor from its first frame
@@ -57,6 +59,14 @@ task automatic directed_setup();
       drop_frames(1, 1, 47);
     end
     "inject_row": params[P_LOOP_DELAY] = 40;
+    "timeout_idle_words": begin
+      params[P_LOOP_DELAY] = 100;
+      fill_frames(0, 32'h1000_0000, 1, 4, 1);
+    end
+    "stats_clear_stopped": begin
+      params[P_LOOP_DELAY] = 40;
+      fill_frames(4, 32'h4400_0000, 2, 12, 1);
+    end
     default: ;
   endcase
 endtask
@@ -258,6 +268,87 @@ task automatic inject_row();
   if (data != 19) fail($sformatf("VC 3: %0d CRC errors received, 19 expected", data));
 endtask
 
+// The time-out counter stays at 0 while a VC has no open number, also in
+// cycles in which its checker takes words. VC 0 sends 4 frames, then gets
+// the SOF, stamp and 250 payload words of a frame that never ends while
+// nothing is open, and then sends 4 more. Every frame returns about 110
+// cycles after its grant, well inside LOSS_TIMEOUT 200, so none is lost.
+task automatic timeout_idle_words();
+  logic [35:0] words [$];
+  logic [31:0] data;
+  int waited;
+  axi_write(A_LOSS_TIMEOUT, 200);
+  axi_write(A_CTRL, 32'h7);
+  write_descriptor(0, 0, 32'h1000_0000, 1, 4, 1);
+  write_descriptor(0, 1, 0, 0, 0, 0);
+  for (int run = 0; run < 2; run++) begin
+    if (run == 1) begin
+      // Sequence number 64 reads record entry 0, which holds frame 0, so no word is compared
+      words.delete();
+      words.push_back(control_word(K_SOF, 8'd0, 8'd64));
+      words.push_back(data_word(time_base_now()));
+      for (int i = 0; i < 250; i++) words.push_back(data_word(32'h0F0F_0000 + 32'(i)));
+      foreach (words[i]) u_partner.send(words[i], 2, i + 1 < words.size());
+      waited = 0;
+      while (u_partner.queue.size() > 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(20);
+      axi_read(A_VC_SEQ, data);
+      if (data != 32'h0404) fail($sformatf("VC_SEQ[0] reads %04h after the unended frame, 0404 expected", data));
+    end
+    axi_write(A_VC_ENABLE, 32'h1);
+    wait_quiet(100);
+    axi_write(A_VC_ENABLE, 0);
+  end
+
+  wait_cycles(320);
+  read_counter(A_RX_STATS, 0, RX_IN_ORDER, data);
+  if (data != 8) fail($sformatf("VC 0: %0d frames in order, 8 expected", data));
+  read_counter(A_RX_STATS, 0, RX_LOST, data);
+  if (data != 0) fail($sformatf("VC 0: %0d numbers declared lost, 0 expected", data));
+  read_counter(A_RX_STATS, 0, RX_WINDOW, data);
+  if (data != 0) fail($sformatf("VC 0: %0d frames counted late or outside the window, 0 expected", data));
+  check_counter(A_RX_STATS + 14'(4 * RX_FRAMING), u_rx.counts[RX_FRAMING], "framing errors");
+  read_expect(A_VC_SEQ, 32'h0808, '1, "VC_SEQ[0] at the end");
+endtask
+
+// A statistics clear written after a VC has stopped drops every event of its
+// run, at any phase of the sweep. VC 4 sends a run of 12 frames, and the
+// clear follows its last word on the pins by 0 to 60 cycles.
+task automatic stats_clear_stopped();
+  logic [31:0] frames;
+  logic [31:0] words;
+  int waited;
+  axi_write(A_LOSS_TIMEOUT, 0);
+  axi_write(A_CTRL, 32'h3);
+  write_descriptor(4, 0, 32'h4400_0000, 2, 12, 1);
+  write_descriptor(4, 1, 0, 0, 0, 0);
+  for (int delay = 0; delay <= 60; delay += 4) begin
+    axi_write(A_VC_ENABLE, 32'h10);
+    waited = 0;
+    while (!(u_tx.list_position[4] == 12 && edge_count - u_tx.last_counted_edge > 2) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 2000) begin
+      fail("VC 4 did not send its 12 frames within 2000 cycles");
+      return;
+    end
+    wait_cycles(delay);
+    axi_write(A_CTRL, 32'h103);
+    wait_status(3, 0, 200, "statistics clear after VC 4 stopped");
+    read_counter(A_TX_STATS, 4, TX_FRAMES, frames);
+    read_counter(A_TX_STATS, 4, TX_WORDS, words);
+    if (frames != 0 || words != 0)
+      fail($sformatf("VC 4: %0d frames and %0d words counted after a clear written %0d cycles after its last word",
+                     frames, words, delay));
+    axi_write(A_VC_ENABLE, 0);
+    wait_quiet(60);
+  end
+endtask
+
 // Register port outputs change only at rising edges of s_axi_aclk, or while
 // s_axi_aresetn is low
 bit edge_only_on = 0;
@@ -423,6 +514,8 @@ task automatic run_directed();
     "timeout_zero": timeout_zero();
     "inject_row": inject_row();
     "core_reset_port": core_reset_port();
+    "timeout_idle_words": timeout_idle_words();
+    "stats_clear_stopped": stats_clear_stopped();
 `ifdef RESET_SKEW
     "port_reset_exec": port_reset_exec();
 `endif
