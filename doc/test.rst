@@ -357,6 +357,16 @@ taken once a clock cycle, and the proofs are unbounded (k-induction or PDR).
        at 0: every output and register equal from then on.
      - k-induction, depth 4
      - the three request inputs
+   * - 100, ``vc_checker.sv`` line 242, VC 0 checker
+     - ``rx_parser`` with free inputs feeding the VC 0 checker behind its
+       gate, mutant against original, each gate with the enable that
+       ``rx_path`` gives it: every other named net equal in every cycle, and
+       so is the number as ``rx_path`` reads it (``accept_seq`` with
+       ``accept``, else 0). The gate is open in the cycle before a good end
+       word, so the mutant then loads the number of the end word's beat,
+       which the parser takes from the frame's own SOF.
+     - PDR
+     - ``seq_q`` and ``accept_seq``
 
 For mutant 3 the proof leans on three facts that we read from the RTL and
 did not prove. ``rx_accept_valid`` has one reader, ``u_tx.u_scheduler``. A
@@ -368,6 +378,11 @@ the first edge after any core reset. The scheduler's own ``fct_on`` is reset
 to 0 in the same way, which the scheduler proof covers. With the register
 equal after every edge in reset, the mutant can differ only at that first
 edge, and the scheduler then ignores the request.
+
+For mutant 100 the proof leans on one fact that the script checks in the
+RTL text: ``rx_path`` reads ``accept_seq`` only through its mux on
+``accept``. The checker's inputs that do not come from the parser (transmit
+number, record, time-out) are free.
 
 Each proof was also run once on a change that does alter the design
 (``tests/cases/proof_*_bad.sed``), and each ended in FAIL with a
@@ -394,20 +409,67 @@ counterexample from reset:
    * - ``scheduler_first_cycle``
      - ACK requests taken whatever ``CTRL.ack_enable`` holds
      - FAIL, the control-word requests differ
+   * - ``checker_sequence``
+     - ``seq_q`` loaded at the end word, so an accept names the frame before
+     - FAIL at step 19, the number as ``rx_path`` reads it differs
 
-In the last run the five proofs took 1 min 31 s together, 60 s of it the
-checker's PDR run, and the five bad inputs 28 s. The mutants as
-proven are our RTL reading of the command's netlist edits, which
-``tests/cases/proof_stats_position9.sed`` and
-``tests/cases/proof_accept_noreset.sed`` write down. Mutant 16 needs no edit
+In the last run the six proofs took 7 min 41 s together, 5 min 35 s of it
+the PDR run of ``checker_sequence`` (1 min 57 s in an earlier run) and
+1 min 34 s that of ``checker_gate``, and the six bad inputs 1 min 27 s. The
+mutants as proven are our RTL reading of the command's netlist edits, which
+``tests/cases/proof_stats_position9.sed``,
+``tests/cases/proof_accept_noreset.sed`` and
+``tests/cases/proof_checker_next_start.sed`` write down. Mutant 16 needs no edit
 because the always-open gate is the plain ``vc_checker``.
 
 With each of the three switched on, every register read of all eleven runs
 returned the same data as without it, and every run passed.
 
+The sign-off draw on the repaired RTL (``--only lock,design,bench,mutants``)
+left three control mutants uncaught, numbered as in its ``mutants.csv``. Two
+of them change what the ports show, and each now has a run of the extra
+bench that catches it. Each run was seen to fail with its mutant applied by
+hand to a copy of the RTL and to pass on the RTL as it is. The third changes
+no output, and ``checker_sequence`` above proves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 16 20
+
+   * - mutant
+     - change
+     - answer
+     - with the mutant
+   * - 95, ``stats_counter.sv`` line 215, ``u_tx_stats``
+     - A clear does not restart the accumulator of frames sent by VC 4, so
+       its events since the last sweep visit survive the clear.
+     - ``test=stats_clear_stopped``
+     - FAIL, 5 and 6 frames counted after clears written 4 and 12 cycles
+       after the last word
+   * - 97, ``vc_checker.sv`` line 288, VC 0 checker
+     - The time-out count is not restarted while no number is open. The
+       words of a frame open the checker's gate, so the count climbs with
+       them and a later sweep starts early.
+     - ``test=timeout_idle_words``
+     - FAIL, the four frames after the unended one declared lost and then
+       counted late
+   * - 100, ``vc_checker.sv`` line 242, VC 0 checker
+     - The frame's number is loaded in every cycle that the gate is open,
+       not only before its time-stamp word.
+     - proof ``checker_sequence``
+     - PASS (equivalent)
+
+With the two runs in the extra bench, the draw catches 95 and 97 and 100
+stays a survivor in the command's count: 27 of 30 over all modules and 19 of
+20 in control logic, with every run passing without a mutant.
+
 Known weaknesses
 ----------------
 
+* ``test=stats_clear_stopped`` catches mutant 95 only in the trials whose
+  clear lands before the counter's next sweep visit, 2 of its 16. A change of
+  the sweep order can move those trials.
+* Mutant 100 stays a survivor in the command's count, like the three above.
 * The three survivors above stay in the command's count until it can decide
   them. Our proofs of them are not part of the sign-off.
 * ``LOG_DROPPED`` saturation and the restart of a VC with a descriptor read

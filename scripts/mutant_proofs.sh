@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unbounded proofs that the three surviving mutants of the sign-off draw change no output
+# Unbounded proofs that the surviving mutants of the sign-off draws change no output
 #
 # Usage: scripts/mutant_proofs.sh [--bad] [WORK]   (WORK default build/mutant_proofs)
 # With --bad, each proof runs on its non-equivalent change from tests/cases and must fail.
@@ -92,12 +92,14 @@ checker_case=
 parser_case=
 scheduler_case=
 accept_case=$cases/proof_accept_noreset.sed
+sequence_case=$cases/proof_checker_next_start.sed
 if [ $bad = 1 ]; then
   accept_case=$cases/proof_accept_noreset_bad.sed
   stats_case=$cases/proof_stats_position_bad.sed
   checker_case=$cases/proof_checker_enable_bad.sed
   parser_case=$cases/proof_parser_close_bad.sed
   scheduler_case=$cases/proof_scheduler_ack_bad.sed
+  sequence_case=$cases/proof_checker_next_start_bad.sed
 fi
 
 inputs=$work/inputs
@@ -130,7 +132,8 @@ grep -Fq "assign checker_enable[v] = busy[v] || vc_next_start[v] || vc_next_clos
   || fail "the checker enable in rtl/rx_path.sv is not the one in tests/proofs/checker_gate.sv"
 grep -Fq ".GATE(enable)" "$rtl/clock_gate.sv" && grep -Fq ".SCE(scan_en)" "$rtl/clock_gate.sv" \
   || fail "rtl/clock_gate.sv no longer drives GATE and SCE as the proof models them"
-python3 - "$rtl/vc_checker.sv" "$inputs/vc_checker_gated.sv" <<'EOF'
+gate_checker() {
+  python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -158,6 +161,8 @@ gated = gated.replace("module vc_checker\n", "module vc_checker_gated\n", 1)
 gated = gated.replace("  input  logic        clk,\n", "  input  logic        clk,\n  input  logic        gate_open,\n", 1)
 open(sys.argv[2], "w").write(gated)
 EOF
+}
+gate_checker "$rtl/vc_checker.sv" "$inputs/vc_checker_gated.sv"
 cp "$rtl/vc_checker.sv" "$inputs/"
 variant "$harness/checker_gate.sv" "$inputs/checker_gate.sv" "$checker_case"
 printf 'u_checker.%s\n' quiet_q left_q moved_q shift_q shifted in_order_q reorder_q loss_q retry_q \
@@ -184,6 +189,33 @@ run_sby parser_controls 10 "smtbmc yices" "$(
   echo "opt_clean"
   reset_init parser_controls
 )" "$inputs/batara_pkg.sv" "$inputs/rx_parser.sv" "$inputs/parser_controls.sv"
+
+# Mutant 100 of the control draw: seq_q of the VC 0 checker loaded in every
+# cycle that its gate is open. rx_path reads the number only with accept,
+# which comes with a good end word, and the gate is open in the cycle before
+# it. The mutant's copy is then the parser's number of the end word's beat,
+# which is that of the frame. Both checkers sit behind their gates and take
+# their controls from one parser with free inputs. Every other named net
+# must stay equal, and so must the number as rx_path reads it.
+grep -Fq "any_accept_seq = any_accept_seq | (accept[v] ? accept_seq[v] : 8'd0);" "$rtl/rx_path.sv" \
+  && [ "$(grep -c 'accept_seq\[v\]' "$rtl/rx_path.sv")" = 2 ] \
+  || fail "rtl/rx_path.sv reads accept_seq other than as tests/proofs/checker_sequence.sv does"
+variant "$rtl/vc_checker.sv" "$inputs/vc_checker_next_start.sv" "$sequence_case"
+gate_checker "$inputs/vc_checker_next_start.sv" "$inputs/vc_checker_next_start_gated.sv"
+cp "$harness/checker_sequence.sv" "$inputs/"
+printf '%s\n' u_checker.seq_q u_checker.accept_seq accept_seq >"$inputs/sequence_unmatched.txt"
+# The parser comes straight from rtl/, because inputs/ holds the lemma's
+# parser, which --bad changes
+run_sby checker_sequence 4 "abc pdr" "$(
+  load_side gold checker_sequence "" batara_pkg.sv rx_parser.sv vc_checker_gated.sv checker_sequence.sv
+  load_side gate checker_sequence "" batara_pkg.sv rx_parser.sv vc_checker_next_start_gated.sv checker_sequence.sv
+  echo "design -copy-from gold -as gold gold"
+  echo "design -copy-from gate -as gate gate"
+  echo "equiv_make -make_assert -blacklist sequence_unmatched.txt gold gate equiv"
+  echo "hierarchy -top equiv"
+  reset_init equiv
+)" "$inputs/batara_pkg.sv" "rx_parser.sv $rtl/rx_parser.sv" "$inputs/vc_checker_gated.sv" \
+  "$inputs/vc_checker_next_start_gated.sv" "$inputs/checker_sequence.sv" "$inputs/sequence_unmatched.txt"
 
 # Mutant 3: rx_accept_valid without reset
 # The two schedulers start from a core reset and may see different
