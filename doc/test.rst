@@ -374,10 +374,11 @@ core reset that holds no clock edge is possible only with ``test_mode`` high,
 because otherwise ``reset_sync`` releases it at a clock edge. ``CTRL.ack_enable``
 is cleared by the core reset alone (``core_rst_n``, whatever
 ``s_axi_aresetn`` does) and changes only at a clock edge, so it is still 0 at
-the first edge after any core reset. The scheduler's own ``fct_on`` is reset
-to 0 in the same way, which the scheduler proof covers. With the register
-equal after every edge in reset, the mutant can differ only at that first
-edge, and the scheduler then ignores the request.
+the first edge after any core reset. ``FCT_INTERVAL`` is cleared with it,
+and the scheduler's ``fct_on`` follows it, so the scheduler proof takes both
+at 0 at that edge. With the register equal after every edge in reset, the
+mutant can differ only at that first edge, and the scheduler then ignores
+the request.
 
 For mutant 100 the proof leans on one fact that the script checks in the
 RTL text: ``rx_path`` reads ``accept_seq`` only through its mux on

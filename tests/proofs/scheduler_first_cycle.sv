@@ -54,8 +54,8 @@ module scheduler_gold
   );
 
   // Cycle 0 is a core reset and cycle 1 ends at the first clock edge after
-  // it. CTRL.ack_enable is still at its reset value at that edge. Only in
-  // cycle 1 may the two copies see different requests.
+  // it. CTRL.ack_enable and FCT_INTERVAL are still at their reset values at
+  // that edge. Only in cycle 1 may the two copies see different requests.
   logic [1:0] phase = 2'd0;
 
   always_ff @(posedge clk) begin
@@ -71,6 +71,7 @@ module scheduler_gold
     if (phase == 2'd1) begin
       assume (rst_n);
       assume (!cfg_ack_enable);
+      assume (cfg_fct_interval == 8'd0);
     end else begin
       assume (first_valid_a == first_valid_b);
       assume (first_vc_a == first_vc_b);
