@@ -259,48 +259,42 @@ script lists each case and fails if any check passes.
 What has been run
 -----------------
 
-The views under ``views/`` are run 29's, written by ``make handoff`` from
-its clock database (the repaired RTL of ``88fa0e3``), which is not signed
-off: setup -0.418 ns and hold -0.015 ns at sign-off. Its rules report shows
-3 clock nets above the leaf level off Metal4 and Metal5. ``make checks`` on
-it passes but for the rules report, one SRAM clock lead (0.793 ns against
-0.8) and the SRAM nets (``runs/29_rtl_repairs.rst``); ``make checks-fail``
-was not run on it. The checks below ran on run
-26's database, release 1.3, of the RTL before the repairs (``6_final.odb`` of the clock
-variant, after the four ECO rounds and the clock stage, flow of
-``a5ffb09`` built in a fresh clone on a new machine), within ``make
-signoff`` at ``ae6d677``, so that the bench check read that run's sign-off
-report. Every view was written, including the early timing models and the
-three corner copies of the SPEF. Run 21's database gave the same results,
-but for the ``clk`` skew (0.674 ns).
+The views under ``views/`` are run 30's, written by ``make handoff`` from
+its closing database (``6_final.odb`` of the variant ``closing``, the
+repaired RTL of ``88fa0e3``), which is release 1.4. The checks below ran
+on it within ``make signoff`` at ``4219e53``, so that the bench check read
+that run's sign-off report (SIGNOFF PASS). Every view was written,
+including the early timing models and the three corner copies of the SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 26's ``6_final.odb`` (variant ``clock``)
+     - result on run 30's ``6_final.odb`` (variant ``closing``)
    * - rules
-     - passes: clock 0, padding 0, reserved tracks 0; all 564 clock trunks
-       routed, so every rule is judged (run 17: 76 clock shapes of 29
-       nets)
+     - passes: clock 0, padding 0, reserved tracks 0; all 513 clock trunks
+       routed, so every rule is judged (run 29's clock database: 3 clock
+       shapes of one net)
    * - scan_shift
-     - passes, 8 chains, 1,438 shift cycles at 40 ns
+     - passes, 8 chains, 1,446 shift cycles at 40 ns
    * - xprop_rtl, xprop_netlist
      - pass, 1,500 cycles and 1,478 beats each
+   * - reset_skew
+     - passes (``port_reset_exec``)
    * - utilization
-     - passes, 57.98% placed utilization
+     - passes, 58.27% placed utilization
    * - clocks
      - passes, read with the slow and fast scaled SPEFs: mean ``s_axi_aclk``
-       less mean ``clk`` -0.031 ns at the slow corner and -0.011 ns at the
-       fast, SRAM clock pins 0.913 to 1.008 ns ahead, ``clk`` skew 0.688 ns,
-       mean insertion 1.710 ns
+       less mean ``clk`` +0.000 ns at the slow corner and +0.008 ns at the
+       fast, SRAM clock pins 0.855 to 0.981 ns ahead, ``clk`` skew 0.672 ns,
+       mean insertion 1.776 ns
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 26's whole sign-off report
+     - passes with 2.000, 2.000 and 5 from run 30's whole sign-off report
    * - pins, pin_order, abstract, views, models
      - pass
    * - sram_nets
-     - fails: 53 of 1,483 SRAM port nets routed over 1.5 times their
-       half-perimeter, worst 4.61 times (``u_log_data_ram`` ``A_DIN[27]``),
+     - fails: 50 of 1,483 SRAM port nets routed over 1.5 times their
+       half-perimeter, worst 5.06 times (``u_log_data_ram`` ``A_DIN[24]``),
        listed in ``signoff/pending`` after four attempts (runs 12, 22, 23
        and 28)
    * - checks-fail

@@ -104,4 +104,50 @@ The estimate after sizing (+0.12 ns) held through routing and the four
 clock layers passes, so the clock layers passes did not lengthen the
 critical nets this time.
 
+Release sign-off
+----------------
+
+With the pending rows for slack, rules, clocks and the record removed, the
+record written by ``signoff run signoff/batara_lct.toml --record --only
+slack,placement,routing,power,constrained,exceptions,size,bench -j 4`` on
+this database, and the two extra-bench tests and the proof that answer the
+three control survivors merged, ``SIGNOFF_FLAGS="--release -j 12" make
+signoff`` ran on the closing database at ``4219e53``. The views were up to
+date, so ``make handoff`` did nothing::
+
+    PASS  slack        36 of 36 items passed, 213 s
+    PASS  mutants      2 of 2 items passed, 562 s
+    PASS  ir           2 of 2 items passed, 659 s
+    PASS  drc          3 of 3 items passed, 940 s
+    PASS  lvs          12 of 12 items passed, 949 s
+    PASS  rtl          6 of 6 items passed, 1828 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS batara_lct: 31 passed; not applicable: frozen, levels, faults
+
+Figures: setup +0.117 ns and hold +0.047 ns, static IR drop 0.438%
+(5.26 mV), DRC 0 in the main deck, router violations 0, wire
+4,428,441 um, power 130.36 mW, 64,821 placed cells at 58.3%, coverage 100%
+of lines and 99.43% of branches, mutants 90% and 85% (survivors 0, 3 and
+16 of all modules, 95, 97 and 100 of control logic; at a release the
+extra bench, which catches 95 and 97, is not counted).
+
+``make checks`` in the same ``make signoff`` passed every check but
+``sram_nets`` (50 of 1,483 nets over 1.5 times their half-perimeter, worst
+5.06 times, in ``signoff/pending``)::
+
+    PASS rules: clock 0, padding 0, tracks 0 violations
+    PASS scan shift, 8 chains, 1446 cycles at 40 ns
+    PASS reset_skew: port_reset_exec passed
+    PASS clocks
+    FAIL sram_nets: 50 of 1483 SRAM port nets detailed-routed over 1.5x their half-perimeter, worst 5.06x (u_log_data_ram.u_macro/A_DIN[24])
+
+``make checks-fail`` on the same database and views: ``PASS checks-fail:
+33 of 33 cases failed as expected``.
+
+The build is not one run from an empty folder. Run 29 built it in a fresh
+clone at ``88fa0e3`` through ``make clock``, and this run continued it with
+``make closing``; the scripts that the earlier stages read did not change
+between the two commits, so their stage digests stayed and ``make`` did
+not run them again.
+
 The layout picture is ``runs/30_closing_round.png``.

@@ -288,3 +288,12 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (detailed route)
      - 1.91 (design area with macros)
+   * - `30 <30_closing_round.rst>`_
+     - ``4db1417`` (closing round) on run 29's build; release sign-off at ``4219e53``
+     - closing round on run 29's clock database, clock layers passes, GDS; ``signoff run --release``
+     - +0.117 (sign-off); +0.12 estimated by the round before routing
+     - 0 (sign-off)
+     - +0.047 (sign-off)
+     - 0
+     - 0 (detailed route, main DRC deck)
+     - 1.91 (design area with macros)
