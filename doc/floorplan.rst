@@ -450,7 +450,7 @@ found, and ``make clock`` ends with a clock layers step
   to 27, 4 and 0, every pass routed clean.
 
 A keep-out goes only where it keeps 0.6 um from grid shapes, so a jog
-closer to a grid via than that is never shut. In run 29 one trunk kept a
+closer to a grid via than that may stay open. In run 29 one trunk kept a
 3 um Metal3 jog 0.595 um from a rail stack's via through every pass. The
 closing round (``make closing``, ``flow/scripts/closing_round.tcl``) that
 ends the flow gives each shape that the rules report still finds an

@@ -29,8 +29,10 @@ wires as routed:
 The last item is for run 29's remaining rules miss. Trunk
 ``clknet_0_u_rx.g_vc[1].u_checker.clk`` ran on a Metal5 track that a rail
 stack's TopVia1 pad blocks, and passed under it on Metal3 for 3 um. That
-jog lay 0.595 um from a grid via, and the clock layers passes put keep-outs
-only where they keep 0.6 um from grid shapes, so every pass left it there.
+jog lay 0.595 um from a grid via, inside the 0.6 um that the clock layers
+passes keep their keep-outs from grid shapes. We take that as the reason
+that the passes left it; the keep-outs of run 29's last pass were not
+listed to confirm it.
 The clock layers passes then run again on the new variant.
 
 The scripts of the flow before the closing round are unchanged, so the run
