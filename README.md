@@ -183,7 +183,9 @@ the flow through detailed placement, `signoff --early` on the placed
 database, and the floorplan check. `.ci/run` in a fresh clone with an
 empty `HOME`, mutants and coverage included, passed in 15 minutes at
 `e0798d3` on the new machine, with the machine to itself (18 minutes at
-`cafe2f9` on the old one, beside a flow run of 8 threads). `make final` builds the base GDS, `make eco` repairs timing on the routed database in four rounds,
+`cafe2f9` on the old one, beside a flow run of 8 threads), and in 34
+minutes at `b700a5d`, with the extra bench's six tests, alone on the
+machine. `make final` builds the base GDS, `make eco` repairs timing on the routed database in four rounds,
 `make clock` trims the clock tree on the extracted database and routes the
 stray clock trunks again (flow variant `clock`), `make closing` sizes the
 last cells on the extracted routes and builds the signed-off GDS (flow
