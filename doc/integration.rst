@@ -202,7 +202,8 @@ Release needs no timing at the pins, because each domain resynchronizes it.
    * - pin
      - asserted alone
    * - ``rst_n``
-     - The streams stop at once with ``tx_valid`` and ``rx_ready`` low, and the
+     - It must stay low across at least one rising edge of ``s_axi_aclk``.
+       The streams stop at once with ``tx_valid`` and ``rx_ready`` low, and the
        core returns to its reset state. The memories keep their contents. The
        register port stays in service, holds ``awready``, ``wready`` and
        ``arready`` low from the third ``s_axi_aclk`` edge after ``rst_n``

@@ -759,7 +759,8 @@ Resets
 ------
 
 ``rst_n`` and ``s_axi_aresetn`` are asserted asynchronously and released
-through two-flop synchronizers in their own clock domain. Each reset is also
+through two-flop synchronizers in their own clock domain. ``rst_n`` must stay
+low across at least one rising edge of ``s_axi_aclk``. Each reset is also
 synchronized into the other domain. ``test_mode`` bypasses every synchronizer.
 Edges below are rising edges of ``s_axi_aclk``, counted from the reset pin's
 change, so the first edge is the first one after it.
@@ -771,10 +772,11 @@ change, so the first edge is the first one after it.
   ``arready`` are low from the third edge after ``rst_n`` falls until the
   sixth edge after it rises. An access offered before that sixth edge sees
   its ready rise there and is taken at the seventh. An access that the port
-  took before the third edge and the core had not completed when the reset
+  took up to the third edge and the core had not completed when the reset
   asserted is answered with SLVERR. If its memory write had already reached
   the macro, the entry holds the new word, and otherwise the old one. No
-  other entry is changed.
+  other entry is changed. An access whose ready rose at the second edge is
+  taken at the third.
 * Register port reset alone: the AXI outputs go idle at once (``bvalid``,
   ``rvalid`` and the readies low) and ``mismatch_trig`` goes low. The core
   keeps its configuration and its traffic. An access that the port took
