@@ -257,7 +257,7 @@ check-pins: $(HANDOFF_ODB) | $(CHECKS_DIR)
 	  --pin-order $(HANDOFF_FLOORPLAN)/pin_order.csv $(call check_log,pins)
 
 check-abstract: $(HANDOFF_DIR)/batara_lct.lef | $(CHECKS_DIR)
-	python3 scripts/targets.py abstract --lef $< --odb $(HANDOFF_ODB) $(call check_log,abstract)
+	python3 scripts/targets.py abstract --lef $< --odb $(HANDOFF_ODB) --cell-lefs $(handoff_cell_lefs) $(call check_log,abstract)
 
 check-views: handoff-lef handoff-lib handoff-netlist handoff-sdc | $(CHECKS_DIR)
 	python3 scripts/targets.py views --dir $(HANDOFF_DIR) --floorplan $(HANDOFF_FLOORPLAN)/floorplan.json $(call check_log,views)
@@ -276,7 +276,7 @@ check-sram_nets: $(HANDOFF_ODB) | $(CHECKS_DIR)
 
 # Each own check on its bad inputs from tests/cases, which it must fail
 checks-fail: $(HANDOFF_ODB) handoff-lef handoff-lib handoff-netlist handoff-sdc $(handoff_spef) | $(CHECKS_DIR)
-	RULES_LIBS="$(call handoff_libs,slow)" tests/own_checks_fail.sh $(HANDOFF_ODB) $(HANDOFF_DIR) \
+	RULES_LIBS="$(call handoff_libs,slow)" CELL_LEFS="$(handoff_cell_lefs)" tests/own_checks_fail.sh $(HANDOFF_ODB) $(HANDOFF_DIR) \
 	  $(HANDOFF_FLOORPLAN) $(CHECKS_DIR)/fail $(handoff_spef)
 
 .PHONY: $(addprefix check-,$(CHECKS)) checks-fail

@@ -87,7 +87,7 @@ The abstract starts from the flow's ``write_abstract_lef
 the block's own pins included. A router that honours the obstruction then
 finds no access point on a pin under it (``DRT-0073``), and on Metal5 the
 obstruction would also close the chip's tracks. ``handoff_lef.tcl``
-therefore edits the written LEF in two steps:
+therefore edits the written LEF in three steps:
 
 * The Metal5 obstruction is replaced by full-width bands between the reserved
   tracks. Each band stops half a chip wire and the Metal5 spacing short of a
@@ -97,6 +97,13 @@ therefore edits the written LEF in two steps:
   own layer, the pin grown by one routing pitch of that layer and clipped at
   the die edge. The obstruction is rebuilt as rectangles with odb's polygon
   sets (``subtractSet``, ``getRectangles``).
+* Every signal pin gets the antenna areas of the cells on its net inside the
+  block, since the written abstract has none and the chip's antenna check
+  would then see no gate behind an input. ``ANTENNAGATEAREA`` is the sum of
+  the cells' input gate areas and ``ANTENNADIFFAREA`` the sum of their
+  diffusion areas (drivers and antenna diodes), both from the cells' and
+  macros' own LEF files and given on the pin's layer. The four unread
+  address inputs get neither.
 
 A Metal4 pin (0.2 x 0.8 um at the north or south edge) thus sits in a
 1.16 x 1.28 um opening, 0.48 um clear of the obstruction on three sides,

@@ -402,7 +402,17 @@ Abstract
   between them, so that TopMetal1 is open exactly over the supply pins;
 * obstructions on Metal1 to Metal4 over the whole block except a window at
   each pin, and on Metal5 over the whole block except the reserved tracks;
-* nothing on TopVia2 or TopMetal2.
+* nothing on TopVia2 or TopMetal2;
+* the antenna areas of the cells behind each signal pin: on inputs the gate
+  area (``ANTENNAGATEAREA``, with ``ANTENNAMODEL OXIDE1``) and on outputs,
+  and on inputs with an antenna diode inside the block, the diffusion area
+  (``ANTENNADIFFAREA``), each on the pin's layer.
+
+The abstract gives no partial metal areas, so the chip's check counts only
+the chip's own wires on a net against its gate area. The block's wires up to
+each pin pass the block's own antenna check, but a long block-side wire on
+the pin's layer adds to the chip's wire on that layer, which the chip's check
+does not see.
 
 Each window is the pin grown by one routing pitch of its layer (0.48 um on
 Metal4, 0.42 um on Metal3) and clipped at the die edge, so a chip wire of
@@ -416,7 +426,8 @@ reserved track or a pin's window, a reserved track covered anywhere along its
 length, a gap in the Metal1 to Metal4 obstructions away from the pins, a pin
 under an obstruction or within the layer's spacing of one, a supply pin off
 TopMetal1, a supply pin under the TopMetal1 obstruction, a gap in that
-obstruction away from the supply pins and any shape on TopMetal2 each fail
+obstruction away from the supply pins, any shape on TopMetal2 and a pin's
+antenna area that differs from the sum over the cells on its net each fail
 it. The chip reaches the supply pins from TopMetal2 through its own vias.
 
 On run 10's database the abstract has 18 pin windows on Metal3 and 263 on

@@ -5,6 +5,7 @@ RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/batara_lct/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 # The signed-off database is the closing variant's: the timing ECO's rounds,
 # the clock round and the clock layers (make clock), then the closing round
@@ -32,6 +33,7 @@ sram_lib_slow = slow_1p08V_125C
 sram_lib_fast = fast_1p32V_m55C
 sram_lib_typ = typ_1p20V_25C
 handoff_libs = $(PLATFORM_DIR)/lib/$(cell_lib_$(1)).lib $(foreach m,$(HANDOFF_MACROS),$(SRAM_LIB_DIR)/$(m)_$(sram_lib_$(1)).lib)
+handoff_cell_lefs = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(HANDOFF_MACROS),$(SRAM_LEF_DIR)/$(m).lef)
 handoff_spef = $(HANDOFF_DIR)/batara_lct$(if $(filter estimate,$(HANDOFF_PARASITICS)),.estimated).spef
 ifeq ($(filter extract estimate,$(HANDOFF_PARASITICS)),)
 $(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS), not extract or estimate)
@@ -64,9 +66,10 @@ $(HANDOFF_DIR)/batara_lct.gds: $(HANDOFF_GDS)
 # Abstract, checked for open reserved tracks and pin windows before it is kept
 $(HANDOFF_DIR)/batara_lct.lef: $(HANDOFF_ODB) flow/scripts/handoff_lef.tcl
 	@mkdir -p $(@D)
-	HANDOFF_ODB=$< HANDOFF_LEF=$@.new $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl >$@.log 2>&1 || (tail -20 $@.log; false)
+	HANDOFF_ODB=$< HANDOFF_LEF=$@.new HANDOFF_CELL_LEFS="$(handoff_cell_lefs)" \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl >$@.log 2>&1 || (tail -20 $@.log; false)
 	sed -i '1i # batara_lct abstract, $(call generated_by,handoff-lef) (flow/scripts/handoff_lef.tcl)' $@.new
-	python3 scripts/targets.py abstract --lef $@.new --odb $<
+	python3 scripts/targets.py abstract --lef $@.new --odb $< --cell-lefs $(handoff_cell_lefs)
 	mv $@.new $@
 
 # Netlists

@@ -101,6 +101,12 @@ foreach bterm [$block getBTerms] {
       puts $out "pin [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$bterm getName]"
     }
   }
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ni {POWER GROUND} && $net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      puts $out "load [$bterm getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+    }
+  }
 }
 set metal5 [$tech findLayer Metal5]
 set grid [$block findTrackGrid $metal5]
@@ -117,7 +123,7 @@ close $out
 
 def layout_facts(odb):
     text = openroad(FACTS_TCL, {"TARGETS_ODB": str(existing(odb, "database"))})
-    facts = {"insts": [], "pins": {}, "tracks": None}
+    facts = {"insts": [], "pins": {}, "loads": {}, "tracks": None}
     lines = text.splitlines()
     if not lines or lines[-1] != "end":
         raise Fail("the layout report of %s is cut short" % odb)
@@ -130,6 +136,8 @@ def layout_facts(odb):
             facts["insts"].append((words[1], words[2], [number(w, "inst") for w in words[3:7]], words[7]))
         elif kind == "pin" and len(words) == 7:
             facts["pins"].setdefault(words[6], []).append((words[1], [number(w, "pin") for w in words[2:6]]))
+        elif kind == "load" and len(words) == 4:
+            facts["loads"].setdefault(words[1], []).append((words[2], words[3]))
         elif kind == "tracks" and len(words) == 7:
             facts["tracks"] = [number(w, "tracks") for w in words[1:]]
         else:
@@ -802,7 +810,7 @@ def lef_macro(path):
         if not words:
             continue
         if words[0] == "PIN" and len(words) == 2:
-            pin = {"direction": None, "use": None, "shapes": []}
+            pin = {"direction": None, "use": None, "shapes": [], "antenna": {}}
             pins[words[1]] = pin
             layer = None
         elif words[0] == "OBS":
@@ -814,6 +822,10 @@ def lef_macro(path):
             pin["direction"] = words[1]
         elif words[0] == "USE" and pin is not None:
             pin["use"] = words[1]
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin is not None:
+            if len(words) != 4 or words[2] != "LAYER" or words[0] in pin["antenna"]:
+                raise Fail("unparsed antenna line in %s: %r" % (path, line))
+            pin["antenna"][words[0]] = (number(words[1], path), words[3])
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "POLYGON":
@@ -855,6 +867,28 @@ def overlaps(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
 
 
+def cell_antennas(paths):
+    """Gate and diffusion areas of each cell pin in the cells' LEF files."""
+    cells = {}
+    for path in paths:
+        macro = pin = None
+        for line in existing(path, "cell LEF").read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                macro, pin = words[1], None
+                cells[macro] = {}
+            elif words[0] == "PIN" and len(words) == 2 and macro is not None:
+                pin = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == macro:
+                macro = pin = None
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin is not None:
+                areas = cells[macro].setdefault(pin, {})
+                areas[words[0]] = areas.get(words[0], 0.0) + number(words[1], path)
+    return cells
+
+
 def check_abstract(args):
     facts = layout_facts(args.odb)
     if facts["tracks"] is None:
@@ -889,6 +923,29 @@ def check_abstract(args):
             misplaced.append("%s on %s, the database has it on %s" % (name, shapes[0][0], placed[0][0] if placed else "none"))
     if misplaced:
         problems.append("%d signal pins are not on their own layer and place, such as %s" % (len(misplaced), misplaced[0]))
+
+    # Antenna areas of each signal pin, the sums over the cell pins on its net
+    cells = cell_antennas(args.cell_lefs)
+    wrong = []
+    for name in sorted(wanted & set(signals)):
+        expected = {}
+        for master, terminal in facts["loads"].get(name, []):
+            if master not in cells:
+                raise Fail("%s, on the net of %s, is in none of the cell LEF files" % (master, name))
+            for kind, value in cells[master].get(terminal, {}).items():
+                expected[kind] = expected.get(kind, 0.0) + value
+        given = signals[name]["antenna"]
+        layer = signals[name]["shapes"][0][0] if signals[name]["shapes"] else None
+        for kind in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            want = expected.get(kind, 0.0)
+            have, on = given.get(kind, (0.0, layer))
+            if abs(have - want) > 5e-4 or on != layer:
+                wrong.append("%s %s %.4f on %s, the cells on its net give %.4f on %s" % (name, kind, have, on, want, layer))
+    print("antenna areas: %d signal pins with a gate area, %d with a diffusion area, %d disagree with the cells on their nets"
+          % (sum("ANTENNAGATEAREA" in p["antenna"] for p in signals.values()),
+             sum("ANTENNADIFFAREA" in p["antenna"] for p in signals.values()), len(wrong)))
+    if wrong:
+        problems.append("%d antenna areas of signal pins disagree with the cells on their nets, such as %s" % (len(wrong), wrong[0]))
 
     # Supply pins on TopMetal1 alone
     for name, use in sorted(supply.items()):
@@ -1524,6 +1581,7 @@ def main():
     p = checks.add_parser("abstract", help="reserved Metal5 tracks open in the LEF abstract")
     p.add_argument("--lef", required=True)
     p.add_argument("--odb", required=True, help="database the abstract was written from")
+    p.add_argument("--cell-lefs", required=True, nargs="+", help="LEF files of the cells and macros in the database")
     p.set_defaults(run=check_abstract)
 
     p = checks.add_parser("views", help="ports, corners and modes of the hand-off views agree")

@@ -16,6 +16,7 @@ spef=${5:+$(realpath "$5")}
 limit=${CASE_TIMEOUT:-3600}
 
 [ -n "${RULES_LIBS:-}" ] || { echo "FAIL checks-fail: RULES_LIBS names no Liberty files"; exit 1; }
+[ -n "${CELL_LEFS:-}" ] || { echo "FAIL checks-fail: CELL_LEFS names no LEF files"; exit 1; }
 for input in "$odb" "$netlist" "$handoff/batara_lct.lef" "$handoff"/batara_lct_{slow,fast,typ}{.lib,_early.lib,.spef} "$handoff/batara_lct.spef" \
     "$handoff/batara_lct.func.sdc" "$floorplan/floorplan.json" "$floorplan/pin_order.csv" ${spef:+"$spef"}; do
   [ -f "$input" ] || { echo "FAIL checks-fail: no $input"; exit 1; }
@@ -105,13 +106,13 @@ done
 
 # Abstract
 run_case abstract_closed "Metal5 shapes close a reserved track: .* lies within .* of the reserved track" \
-  $targets abstract --lef "$cases/targets_abstract_closed.lef" --odb "$odb"
+  $targets abstract --lef "$cases/targets_abstract_closed.lef" --odb "$odb" --cell-lefs $CELL_LEFS
 run_case abstract_open "Metal5 openings are not reserved tracks, .* which is not reserved" \
-  $targets abstract --lef "$cases/targets_abstract_open.lef" --odb "$odb"
+  $targets abstract --lef "$cases/targets_abstract_open.lef" --odb "$odb" --cell-lefs $CELL_LEFS
 while read -r name reason; do
   sed -f "$cases/targets_abstract_$name.sed" "$handoff/batara_lct.lef" >"$work/abstract_$name.lef"
   derived abstract_$name "$handoff/batara_lct.lef" "$work/abstract_$name.lef" &&
-    run_case abstract_$name "$reason" $targets abstract --lef "$work/abstract_$name.lef" --odb "$odb"
+    run_case abstract_$name "$reason" $targets abstract --lef "$work/abstract_$name.lef" --odb "$odb" --cell-lefs $CELL_LEFS
 done <<'END'
 pin_layer signal pins are not on their own layer and place, such as clk on Metal3
 supply_layer VDD has shapes on Metal5, not on TopMetal1 alone
@@ -121,6 +122,8 @@ pins_covered Metal4: 263 pins lie under an obstruction
 supply_covered TopMetal1: 61 supply pin shapes lie under an obstruction
 track_covered 1 Metal5 shapes close a reserved track: 1000\.000 600\.000
 metal5_gap Metal5 openings are not reserved tracks, the first 1000\.000 .* which is not reserved
+antenna_gate antenna areas of signal pins disagree with the cells on their nets, such as clk ANTENNAGATEAREA 0\.0000
+antenna_layer antenna areas of signal pins disagree with the cells on their nets, such as mismatch_trig ANTENNADIFFAREA .* on Metal3
 END
 
 # Hand-off views

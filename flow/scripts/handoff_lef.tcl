@@ -96,7 +96,81 @@ foreach name [lsort [dict keys $windows]] {
   puts "handoff_lef: $name, [llength [dict get $windows $name]] pin windows, [llength $lines] obstruction rectangles"
 }
 
+# Antenna areas of each signal pin
+# The chip's antenna check and repair see the block only through these, so
+# each pin gets the gate area and the diffusion area of the cell pins on its
+# net inside the block, summed from the cells' own LEF values. The block's
+# own wires up to its pins are judged by its own check_antennas.
+proc cell_area { areas macro pin kind } {
+  if {[dict exists $areas $macro $pin $kind]} {
+    return [dict get $areas $macro $pin $kind]
+  }
+  return 0
+}
+
+set cell_areas [dict create]
+foreach file $::env(HANDOFF_CELL_LEFS) {
+  set handle [open $file]
+  set macro {}
+  set pin {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} {
+      dict set cell_areas $macro {}
+      set pin {}
+    } elseif {[regexp {^  PIN (\S+)} $line -> pin]} {
+    } elseif {$pin != {} && [regexp {^ *ANTENNA(GATE|DIFF)AREA ([0-9.eE+-]+) } $line -> kind value]} {
+      dict set cell_areas $macro $pin $kind [expr {[cell_area $cell_areas $macro $pin $kind] + $value}]
+    }
+  }
+  close $handle
+}
+set antenna [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set sums [dict create GATE 0.0 DIFF 0.0]
+  if {$net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [[$iterm getMTerm] getName]
+      if {![dict exists $cell_areas [$master getName]]} {
+        error "handoff_lef: no antenna values read for [$master getName], on the net of [$bterm getName]"
+      }
+      foreach kind {GATE DIFF} {
+        dict set sums $kind [expr {[dict get $sums $kind] + [cell_area $cell_areas [$master getName] $name $kind]}]
+      }
+    }
+  }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  set lines {}
+  if {[dict get $sums GATE] > 0} {
+    lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f LAYER %s ;" [dict get $sums GATE] $layer]
+  }
+  if {[dict get $sums DIFF] > 0} {
+    lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $sums DIFF] $layer]
+  }
+  dict set antenna [$bterm getName] $lines
+}
+set kept {}
+set pin {}
+set placed 0
+foreach line [split $text \n] {
+  lappend kept $line
+  if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+  } elseif {$line eq "    USE SIGNAL ;" && [dict exists $antenna $pin]} {
+    lappend kept {*}[dict get $antenna $pin]
+    dict unset antenna $pin
+    incr placed
+  }
+}
+if {[dict size $antenna] > 0} {
+  error "handoff_lef: [dict size $antenna] signal pins not found in the abstract, such as [lindex [dict keys $antenna] 0]"
+}
+set text [join $kept \n]
+
 set handle [open $::env(HANDOFF_LEF) w]
 puts -nonewline $handle $text
 close $handle
-puts "handoff_lef: [llength $bands] Metal5 bands around [llength $reserved] reserved tracks"
+puts "handoff_lef: [llength $bands] Metal5 bands around [llength $reserved] reserved tracks, antenna areas on $placed signal pins"

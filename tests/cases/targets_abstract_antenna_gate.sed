@@ -1,0 +1,2 @@
+# Abstract without the gate area of clk
+/^  PIN clk$/,/^  END clk$/{/ANTENNAGATEAREA/d}
