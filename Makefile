@@ -274,9 +274,15 @@ check-models: handoff-lib $(handoff_spef) | $(CHECKS_DIR)
 check-sram_nets: $(HANDOFF_ODB) | $(CHECKS_DIR)
 	ODB=$< LIMIT=1.5 CSV=$(CHECKS_DIR)/sram_nets.csv $(HANDOFF_OPENROAD) scripts/sram_nets.tcl $(call check_log,sram_nets)
 
+# The kit's antenna deck without diode credit for a driver joined only by a
+# higher metal. It takes about 25 minutes on one thread and is not part of
+# make checks (doc/handoff.rst).
+antenna-strict: $(HANDOFF_GDS) | $(CHECKS_DIR)
+	scripts/antenna_strict.sh $< $(CHECKS_DIR)/antenna_strict
+
 # Each own check on its bad inputs from tests/cases, which it must fail
 checks-fail: $(HANDOFF_ODB) handoff-lef handoff-lib handoff-netlist handoff-sdc $(handoff_spef) | $(CHECKS_DIR)
 	RULES_LIBS="$(call handoff_libs,slow)" CELL_LEFS="$(handoff_cell_lefs)" tests/own_checks_fail.sh $(HANDOFF_ODB) $(HANDOFF_DIR) \
 	  $(HANDOFF_FLOORPLAN) $(CHECKS_DIR)/fail $(handoff_spef)
 
-.PHONY: $(addprefix check-,$(CHECKS)) checks-fail
+.PHONY: $(addprefix check-,$(CHECKS)) checks-fail antenna-strict
