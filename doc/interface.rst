@@ -770,13 +770,16 @@ change, so the first edge is the first one after it.
   and state of the core returns to its reset value. The memories keep their
   contents. The AXI port stays in service. ``awready``, ``wready`` and
   ``arready`` are low from the third edge after ``rst_n`` falls until the
-  sixth edge after it rises. An access offered before that sixth edge sees
-  its ready rise there and is taken at the seventh. An access that the port
-  took up to the third edge and the core had not completed when the reset
-  asserted is answered with SLVERR. If its memory write had already reached
-  the macro, the entry holds the new word, and otherwise the old one. No
-  other entry is changed. An access whose ready rose at the second edge is
-  taken at the third.
+  sixth edge after it rises. An access that the port first sees at the first
+  or second edge has its ready rise there and is taken at the next edge,
+  even when ``rst_n`` has risen in between. One that it first sees from the
+  third edge on has its ready rise at the sixth edge after the rise and is
+  taken at the seventh. A master that offers an access in the cycle that
+  begins at the first edge after the rise is therefore served normally. An
+  access that the port took up to the third edge and the core had not
+  completed when the reset asserted is answered with SLVERR. If its memory
+  write had already reached the macro, the entry holds the new word, and
+  otherwise the old one. No other entry is changed.
 * Register port reset alone: the AXI outputs go idle at once (``bvalid``,
   ``rvalid`` and the readies low) and ``mismatch_trig`` goes low. The core
   keeps its configuration and its traffic. An access that the port took
