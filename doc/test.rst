@@ -156,6 +156,18 @@ gives what each run drives and which row of ``design_review.rst`` it covers.
        spreads it over the transmit sweep's 50-cycle round. Frames and words
        sent by VC 4 must read 0 once ``STATUS.stats_busy`` falls.
      -
+   * - ``test=core_reset_edges``
+     - A write and a read of ``LOSS_TIMEOUT`` across core resets of 1, 2, 3,
+       6 and 8 ``s_axi_aclk`` edges, with the fall and the rise of ``rst_n``
+       each at four phases of the ``s_axi_aclk`` cycle. Edges are counted
+       from each change of ``rst_n``. An access first seen at edge 1 or 2
+       while ``rst_n`` is low gets its ready at that edge, is taken at the
+       next and is answered with SLVERR, and a write leaves the reset value.
+       One first
+       seen from edge 3 on, or in the first cycle after the rise, gets its
+       ready at edge 6 after the rise, is taken at edge 7 and is served. All
+       readies are low from edge 3 after the fall to edge 5 after the rise.
+     - R6
 
 The VC restarts in ``test=single_vc`` came from a fault in which a restart,
 a descriptor request and its grant met in one cycle, so the generator took
@@ -176,7 +188,7 @@ cycles further on than a functional reset does, because the two
 synchronizer stages are bypassed. A functional reset afterwards must bring
 the offset back.
 
-The last six runs form an extra bench of the same top in
+The last seven runs form an extra bench of the same top in
 ``signoff/batara_lct.toml``, since the bench has its twelve runs. They build
 their frames and loop actions in the bench instead of reading a case.
 ``scripts/reset_skew_sim.sh`` builds the same bench with ``RESET_SKEW`` and
@@ -186,6 +198,62 @@ orders, so it reaches inside the design and stays out of the sign-off bench.
 It sweeps the reset's fall over a descriptor high-half, an injection entry and
 a ``SLOT_CYCLES`` write, and checks that each target holds its old or its new
 value and that the next access is served.
+
+``test=core_reset_edges`` drives the register port from its pins and samples
+it 0.3 ns before every ``s_axi_aclk`` edge. Its 320 accesses take 175 us of
+simulated time and 0.33 s to run. The master's own checker rejects any ready
+while ``rst_n`` is low, which the interface page allows at edges 1 and 2, so
+the test shows that checker a high ``rst_n`` and checks the readies itself.
+The monitors see ``rst_n`` only at ``clk`` falls. A one-edge reset from late
+in one cycle to early in the next holds none of them, so the test restarts
+their count of core cycles at each rise.
+
+On the present RTL the run fails in one case, for the write and the read
+alike and at all 16 phases. After a reset that holds ``rst_n`` low across one
+edge only, an access offered in the first cycle after the rise is first seen
+at edge 2 after the fall. The port raises its ready at that edge, takes the
+access at edge 3 (2 after the rise) and answers SLVERR, where the interface
+page asks for the ready at edge 6 after the rise and an OKAY. The port sees
+``rst_n`` only through its synchronizers, so this access looks the same to it
+as one first seen at edge 2 of a longer reset, which the page has taken at
+edge 3 with SLVERR. No synchronized design can meet both rules for a one-edge
+reset, and the run stays failing until the interface page settles the case.
+Every other case passes at all 16 phases with the edges of the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first seen (edge after the fall)
+     - reset (edges)
+     - ready rises at
+     - taken at
+     - response
+   * - 1
+     - 1, 8
+     - edge 1
+     - edge 2
+     - SLVERR, ``LOSS_TIMEOUT`` reads 1024 after a write
+   * - 2
+     - 2, 8
+     - edge 2
+     - edge 3
+     - SLVERR, ``LOSS_TIMEOUT`` reads 1024 after a write
+   * - 3, 8, or the first cycle after the rise
+     - 2, 3, 6, 8
+     - edge 6 after the rise
+     - edge 7 after the rise
+     - OKAY, a read returns 1024 and a write is carried out
+   * - 2, the first cycle after the rise
+     - 1
+     - edge 2 (1 after the rise)
+     - edge 3 (2 after the rise)
+     - SLVERR, the miss above
+
+With the readies dropped one edge late (``core_ready`` in ``axil_port.sv``
+taken from the third ``core_up`` stage alone, on a copy of the RTL), the run
+failed in three more cases for the write and the read at all 16 phases. An
+access first seen at edge 3 got its ready there and was taken at edge 4 with
+SLVERR (``awready wready high after edge 3``).
 
 Requests that meet
 ------------------
@@ -487,6 +555,10 @@ Known weaknesses
   reading of the interface page.
 * The runs were made on the RTL only. The netlist runs (gatesim) wait for a
   final netlist.
+* ``test=core_reset_edges`` uses ``LOSS_TIMEOUT`` alone, with resets of 1,
+  2, 3, 6 and 8 edges and four phases each for the fall and the rise. An
+  access first seen at edges 2 to 5 after the rise is not run. The time to a
+  SLVERR answer is not checked, because the interface page gives none.
 
 Scan and test simulations
 -------------------------

@@ -109,8 +109,8 @@ to = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_axi_reset_core.stage1", "u_
 modes = ["func"]
 reason = "register port reset, asserted asynchronously and released through a two-flop synchronizer in each clock domain"
 
-# Directed tests of the loss time-out, of injection entries in a row and of a
-# core reset in a register access, built from the same bench files. They need
+# Directed tests of the loss time-out, of injection entries in a row and of
+# core resets at the register port, built from the same bench files. They need
 # no case files, and the bench already has its twelve runs.
 [[extra_bench]]
 top = "batara_lct_tb"
@@ -118,4 +118,4 @@ files = ["tb/batara_tb_pkg.sv", "tb/axil_master.sv", "tb/tx_monitor.sv", "tb/lin
          "tb/rx_monitor.sv", "tb/batara_lct_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=sweep_restart", "+test=timeout_zero", "+test=inject_row", "+test=core_reset_port",
-            "+test=timeout_idle_words", "+test=stats_clear_stopped"]
+            "+test=timeout_idle_words", "+test=stats_clear_stopped", "+test=core_reset_edges"]

@@ -6,7 +6,7 @@ function automatic bit directed_test(input string name);
   if (name == "port_reset_exec") return 1;
 `endif
   return name == "sweep_restart" || name == "timeout_zero" || name == "inject_row" || name == "core_reset_port" ||
-         name == "timeout_idle_words" || name == "stats_clear_stopped";
+         name == "timeout_idle_words" || name == "stats_clear_stopped" || name == "core_reset_edges";
 endfunction
 
 // Frame table of a VC that runs one descriptor from its first frame
@@ -508,6 +508,274 @@ task automatic core_reset_port();
     fail($sformatf("register port outputs changed between s_axi_aclk edges %0d times", edge_only_misses));
 endtask
 
+// Register port edges around a core reset
+localparam logic [31:0] EDGE_PRESET = 32'h0000_0123;
+localparam logic [31:0] EDGE_DATA = 32'h0000_5A5A;
+localparam logic [31:0] LOSS_TIMEOUT_RESET = 32'd1024;
+localparam int EDGE_LIMIT = 100;
+
+function automatic string edge_label(input int number, input int rise_edge);
+  if (number >= rise_edge) return $sformatf("%0d (%0d after the rise)", number, number - rise_edge + 1);
+  return $sformatf("%0d", number);
+endfunction
+
+function automatic string edge_outcome(input int ready_edge, input int taken_edge, input int answer_edge,
+                                       input logic [1:0] resp, input bit show_data, input logic [31:0] data,
+                                       input string extra, input logic [31:0] after, input int rise_edge);
+  string text;
+  if (ready_edge < 0) text = "ready never rose";
+  else text = {"ready rose at edge ", edge_label(ready_edge, rise_edge)};
+  if (taken_edge < 0) text = {text, ", not taken"};
+  else text = {text, ", taken at edge ", edge_label(taken_edge, rise_edge)};
+  if (answer_edge < 0) text = {text, ", no response"};
+  else if (resp == OKAY) text = {text, ", OKAY"};
+  else if (resp == SLVERR) text = {text, ", SLVERR"};
+  else text = {text, $sformatf(", response %b", resp)};
+  if (show_data) text = {text, $sformatf(", data %0d", data)};
+  return {text, extra, $sformatf(", LOSS_TIMEOUT %0d afterwards", after)};
+endfunction
+
+// One access of LOSS_TIMEOUT across a core reset. Edge 0 is the s_axi_aclk
+// edge before rst_n falls, rst_n is low at edges 1 to span, and the port
+// first sees the access at edge seen. Inputs and outputs are sampled 0.3 ns
+// before each edge, so a ready sampled before edge n was raised at edge n - 1.
+task automatic reset_edge_access(input bit write, input int seen, input int span, input real fall_at, input real rise_at,
+                                 input real axi_period, output string outcome, output string expected);
+  bit low_at [0:EDGE_LIMIT];
+  bit awready_at [0:EDGE_LIMIT];
+  bit wready_at [0:EDGE_LIMIT];
+  bit arready_at [0:EDGE_LIMIT];
+  realtime last_edge;
+  int count;
+  int rise_edge;
+  int ready_edge;
+  int other_edge;
+  int taken_edge;
+  int data_taken_edge;
+  int answer_edge;
+  int window_edge;
+  bit take_address;
+  bit take_data;
+  bit take_answer;
+  logic [1:0] resp;
+  logic [31:0] data;
+  logic [31:0] after;
+  string extra;
+  string names;
+
+  axi_write(A_LOSS_TIMEOUT, EDGE_PRESET);
+  u_axi.step();
+  taken_edge = -1;
+  data_taken_edge = -1;
+  answer_edge = -1;
+  take_address = 0;
+  take_data = 0;
+  take_answer = 0;
+  resp = ABORTED;
+  data = 0;
+  for (int n = 0; n <= EDGE_LIMIT; n++) begin
+    low_at[n] = 0;
+    awready_at[n] = 0;
+    wready_at[n] = 0;
+    arready_at[n] = 0;
+  end
+
+  @(posedge s_axi_aclk);
+  last_edge = $realtime;
+  count = 0;
+  fork
+    begin
+      #(fall_at);
+      rst_n = 1'b0;
+      note_core_reset();
+      repeat (span) @(posedge s_axi_aclk);
+      #(rise_at);
+      rst_n = 1'b1;
+
+      // The monitors see rst_n only at clk falls, and a pulse from late in
+      // one cycle to early in the next holds none, so their count of core
+      // cycles since the reset restarts here.
+      core_edges = 0;
+    end
+    begin
+      while (count < EDGE_LIMIT && (answer_edge < 0 || count < span + 10)) begin
+        count++;
+
+        // Drive for edge count: the access just after the rise in the cycle that follows it, else at the clk fall
+        if (count == seen && seen == span + 1) begin
+          wait (rst_n === 1'b1);
+          #(0.4);
+        end else begin
+          @(negedge clk);
+        end
+        if (take_address) u_axi.s_axi_awvalid = 1'b0;
+        if (take_data) u_axi.s_axi_wvalid = 1'b0;
+        if (take_address && !write) u_axi.s_axi_arvalid = 1'b0;
+        if (take_answer) begin
+          u_axi.s_axi_bready = 1'b0;
+          u_axi.s_axi_rready = 1'b0;
+        end
+        take_address = 0;
+        take_data = 0;
+        take_answer = 0;
+        if (count == seen) begin
+          if (write) begin
+            u_axi.s_axi_awaddr = A_LOSS_TIMEOUT;
+            u_axi.s_axi_wdata = EDGE_DATA;
+            u_axi.s_axi_wstrb = 4'hF;
+            u_axi.s_axi_awvalid = 1'b1;
+            u_axi.s_axi_wvalid = 1'b1;
+            u_axi.s_axi_bready = 1'b1;
+          end else begin
+            u_axi.s_axi_araddr = A_LOSS_TIMEOUT;
+            u_axi.s_axi_arvalid = 1'b1;
+            u_axi.s_axi_rready = 1'b1;
+          end
+        end
+
+        // Sample what edge count sees
+        #(last_edge + axi_period - 0.3 - $realtime);
+        low_at[count] = !rst_n;
+        awready_at[count] = s_axi_awready === 1'b1;
+        wready_at[count] = s_axi_wready === 1'b1;
+        arready_at[count] = s_axi_arready === 1'b1;
+        if (write) begin
+          take_address = u_axi.s_axi_awvalid && awready_at[count];
+          take_data = u_axi.s_axi_wvalid && wready_at[count];
+          if (take_data && data_taken_edge < 0) data_taken_edge = count;
+          take_answer = u_axi.s_axi_bready && s_axi_bvalid === 1'b1;
+          if (take_answer) resp = s_axi_bresp;
+        end else begin
+          take_address = u_axi.s_axi_arvalid && arready_at[count];
+          take_answer = u_axi.s_axi_rready && s_axi_rvalid === 1'b1;
+          if (take_answer) begin
+            resp = s_axi_rresp;
+            data = s_axi_rdata;
+          end
+        end
+        if (take_address && taken_edge < 0) taken_edge = count;
+        if (take_answer && answer_edge < 0) answer_edge = count;
+        @(posedge s_axi_aclk);
+        last_edge = $realtime;
+      end
+      @(negedge clk);
+      u_axi.drop_all();
+    end
+  join
+
+  // An access that was never answered must not block the next one
+  u_axi.write_open = 0;
+  u_axi.read_open = 0;
+  repeat (2) u_axi.step();
+  axi_read(A_LOSS_TIMEOUT, after);
+
+  rise_edge = span + 1;
+  for (int n = 1; n <= rise_edge; n++)
+    if (low_at[n] != (n <= span)) fail($sformatf("bench: rst_n is %0d at edge %0d of a %0d-edge core reset", !low_at[n], n, span));
+
+  // Edges after which the access's readies were first high
+  ready_edge = -1;
+  other_edge = -1;
+  for (int n = count - 1; n >= 0; n--) begin
+    if (write ? awready_at[n + 1] : arready_at[n + 1]) ready_edge = n;
+    if (write && wready_at[n + 1]) other_edge = n;
+  end
+  extra = "";
+  if (write && other_edge != ready_edge) begin
+    if (other_edge < 0) extra = ", wready never rose";
+    else extra = {", wready rose at edge ", edge_label(other_edge, rise_edge)};
+  end
+  if (write && data_taken_edge != taken_edge) begin
+    if (data_taken_edge < 0) extra = {extra, ", data not taken"};
+    else extra = {extra, ", data taken at edge ", edge_label(data_taken_edge, rise_edge)};
+  end
+
+  // Every ready low from edge 3 after the fall to edge 5 after the rise
+  window_edge = -1;
+  for (int n = rise_edge + 4; n >= 3; n--) if (awready_at[n + 1] || wready_at[n + 1] || arready_at[n + 1]) window_edge = n;
+  if (window_edge >= 0) begin
+    names = "";
+    if (awready_at[window_edge + 1]) names = {names, " awready"};
+    if (wready_at[window_edge + 1]) names = {names, " wready"};
+    if (arready_at[window_edge + 1]) names = {names, " arready"};
+    extra = {extra, ",", names, " high after edge ", edge_label(window_edge, rise_edge)};
+  end
+
+  outcome = edge_outcome(ready_edge, taken_edge, answer_edge, resp, !write && answer_edge >= 0 && resp == OKAY, data, extra,
+                         after, rise_edge);
+  if (seen <= 2 && seen <= span)
+    expected = edge_outcome(seen, seen + 1, 0, SLVERR, 0, 0, "", LOSS_TIMEOUT_RESET, rise_edge);
+  else
+    expected = edge_outcome(span + 6, span + 7, 0, OKAY, !write, LOSS_TIMEOUT_RESET, "",
+                            write ? EDGE_DATA : LOSS_TIMEOUT_RESET, rise_edge);
+endtask
+
+// Core reset alone at the register port, counted in s_axi_aclk edges after
+// each change of rst_n. Accesses first seen at edge 1 or 2 of a reset are
+// taken at the next edge and answered SLVERR. Later ones, up to the first
+// cycle after the rise, get their ready at edge 6 after the rise and are
+// served at edge 7. Each case runs at 16 phases of the fall and the rise.
+task automatic core_reset_edges();
+  real phases [4];
+  int seen_list [10];
+  int span_list [10];
+  real axi_period;
+  realtime first_edge;
+  string access;
+  string outcome;
+  string expected;
+  string wanted;
+  string phase;
+  int outcomes [string];
+  string failed [string];
+  phases = '{0.05, 0.35, 0.55, 0.90};
+  seen_list = '{1, 1, 2, 2, 3, 3, 8, 2, 3, 7};
+  span_list = '{1, 8, 2, 8, 3, 8, 8, 1, 2, 6};
+
+  @(posedge s_axi_aclk);
+  first_edge = $realtime;
+  @(posedge s_axi_aclk);
+  axi_period = $realtime - first_edge;
+
+  // The master's own checker rejects any ready while rst_n is low, but the
+  // port may raise one at the first two edges of a core reset. It is shown a
+  // high rst_n here, and this test checks the readies at every edge itself.
+  force u_axi.rst_n = 1'b1;
+  edge_only_on = 1;
+  for (int kind = 0; kind < 2; kind++) begin
+    access = kind == 0 ? "write" : "read";
+    foreach (seen_list[c]) begin
+      outcomes.delete();
+      failed.delete();
+      wanted = "";
+      foreach (phases[f]) begin
+        foreach (phases[r]) begin
+          reset_edge_access(kind == 0, seen_list[c], span_list[c], phases[f] * axi_period, phases[r] * axi_period, axi_period,
+                            outcome, expected);
+          wanted = expected;
+          phase = $sformatf(" %.2f/%.2f", phases[f] * axi_period, phases[r] * axi_period);
+          if (outcomes.exists(outcome)) outcomes[outcome]++;
+          else outcomes[outcome] = 1;
+          if (outcome != expected) begin
+            if (failed.exists(outcome)) failed[outcome] = {failed[outcome], phase};
+            else failed[outcome] = phase;
+          end
+        end
+      end
+      foreach (outcomes[text])
+        $display("core_reset_edges: %s first seen at edge %0d after the fall of a %0d-edge core reset: %s (%0d of 16 phases)", access,
+                 seen_list[c], span_list[c], text, outcomes[text]);
+      foreach (failed[text])
+        fail($sformatf("%s first seen at edge %0d after the fall of a %0d-edge core reset: %s; expected %s; with rst_n falling/rising at%s ns after an s_axi_aclk edge",
+                       access, seen_list[c], span_list[c], text, wanted, failed[text]));
+    end
+  end
+  edge_only_on = 0;
+  release u_axi.rst_n;
+  if (edge_only_misses > 0)
+    fail($sformatf("register port outputs changed between s_axi_aclk edges %0d times", edge_only_misses));
+endtask
+
 task automatic run_directed();
   case (test_name)
     "sweep_restart": sweep_restart();
@@ -516,6 +784,7 @@ task automatic run_directed();
     "core_reset_port": core_reset_port();
     "timeout_idle_words": timeout_idle_words();
     "stats_clear_stopped": stats_clear_stopped();
+    "core_reset_edges": core_reset_edges();
 `ifdef RESET_SKEW
     "port_reset_exec": port_reset_exec();
 `endif
