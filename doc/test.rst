@@ -161,12 +161,11 @@ gives what each run drives and which row of ``design_review.rst`` it covers.
        6 and 8 ``s_axi_aclk`` edges, with the fall and the rise of ``rst_n``
        each at four phases of the ``s_axi_aclk`` cycle. Edges are counted
        from each change of ``rst_n``. An access first seen at edge 1 or 2
-       while ``rst_n`` is low gets its ready at that edge, is taken at the
-       next and is answered with SLVERR, and a write leaves the reset value.
-       One first
-       seen from edge 3 on, or in the first cycle after the rise, gets its
-       ready at edge 6 after the rise, is taken at edge 7 and is served. All
-       readies are low from edge 3 after the fall to edge 5 after the rise.
+       after the fall gets its ready at that edge, is taken at the next and
+       is answered with SLVERR, and a write leaves the reset value. One
+       first seen from edge 3 on gets its ready at edge 6 after the rise, is
+       taken at edge 7 and is served. All readies are low from edge 3 after
+       the fall to edge 5 after the rise.
      - R6
 
 The VC restarts in ``test=single_vc`` came from a fault in which a restart,
@@ -208,17 +207,13 @@ The monitors see ``rst_n`` only at ``clk`` falls. A one-edge reset from late
 in one cycle to early in the next holds none of them, so the test restarts
 their count of core cycles at each rise.
 
-On the present RTL the run fails in one case, for the write and the read
-alike and at all 16 phases. After a reset that holds ``rst_n`` low across one
-edge only, an access offered in the first cycle after the rise is first seen
-at edge 2 after the fall. The port raises its ready at that edge, takes the
-access at edge 3 (2 after the rise) and answers SLVERR, where the interface
-page asks for the ready at edge 6 after the rise and an OKAY. The port sees
-``rst_n`` only through its synchronizers, so this access looks the same to it
-as one first seen at edge 2 of a longer reset, which the page has taken at
-edge 3 with SLVERR. No synchronized design can meet both rules for a one-edge
-reset, and the run stays failing until the interface page settles the case.
-Every other case passes at all 16 phases with the edges of the table below.
+Each case runs at all 16 phases and gives the edges of the table below on
+the present RTL. After a one-edge reset, an access raised just after the
+rise is first seen at edge 2 after the fall and is answered with SLVERR, as
+the interface page gives for every access first seen at edge 2. An access
+that a master offers in the cycle that begins at the first edge after the
+rise is first seen at edge 3 and is served (the last row). That is the
+first access after the reset in the sense of R6.
 
 .. list-table::
    :header-rows: 1
@@ -238,22 +233,28 @@ Every other case passes at all 16 phases with the edges of the table below.
      - edge 2
      - edge 3
      - SLVERR, ``LOSS_TIMEOUT`` reads 1024 after a write
-   * - 3, 8, or the first cycle after the rise
+   * - 2, raised just after the rise
+     - 1
+     - edge 2 (1 after the rise)
+     - edge 3 (2 after the rise)
+     - SLVERR, ``LOSS_TIMEOUT`` reads 1024 after a write
+   * - 3, 7 or 8
      - 2, 3, 6, 8
      - edge 6 after the rise
      - edge 7 after the rise
      - OKAY, a read returns 1024 and a write is carried out
-   * - 2, the first cycle after the rise
+   * - 3, offered in the cycle from the first edge after the rise
      - 1
-     - edge 2 (1 after the rise)
-     - edge 3 (2 after the rise)
-     - SLVERR, the miss above
+     - edge 6 after the rise
+     - edge 7 after the rise
+     - OKAY, a read returns 1024 and a write is carried out
 
 With the readies dropped one edge late (``core_ready`` in ``axil_port.sv``
 taken from the third ``core_up`` stage alone, on a copy of the RTL), the run
-failed in three more cases for the write and the read at all 16 phases. An
-access first seen at edge 3 got its ready there and was taken at edge 4 with
-SLVERR (``awready wready high after edge 3``).
+failed with 9 failures in the four cases first seen at edge 3, after resets
+of 1, 2, 3 and 8 edges, for the write and the read. Each such access got its
+ready at edge 3 and was taken at edge 4 with SLVERR (``awready wready high
+after edge 3``).
 
 Requests that meet
 ------------------

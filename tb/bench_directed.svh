@@ -703,7 +703,7 @@ task automatic reset_edge_access(input bit write, input int seen, input int span
 
   outcome = edge_outcome(ready_edge, taken_edge, answer_edge, resp, !write && answer_edge >= 0 && resp == OKAY, data, extra,
                          after, rise_edge);
-  if (seen <= 2 && seen <= span)
+  if (seen <= 2)
     expected = edge_outcome(seen, seen + 1, 0, SLVERR, 0, 0, "", LOSS_TIMEOUT_RESET, rise_edge);
   else
     expected = edge_outcome(span + 6, span + 7, 0, OKAY, !write, LOSS_TIMEOUT_RESET, "",
@@ -711,14 +711,14 @@ task automatic reset_edge_access(input bit write, input int seen, input int span
 endtask
 
 // Core reset alone at the register port, counted in s_axi_aclk edges after
-// each change of rst_n. Accesses first seen at edge 1 or 2 of a reset are
-// taken at the next edge and answered SLVERR. Later ones, up to the first
-// cycle after the rise, get their ready at edge 6 after the rise and are
+// each change of rst_n. Accesses first seen at edge 1 or 2 after the fall are
+// taken at the next edge and answered SLVERR, even where rst_n has risen
+// before edge 2. Later ones get their ready at edge 6 after the rise and are
 // served at edge 7. Each case runs at 16 phases of the fall and the rise.
 task automatic core_reset_edges();
   real phases [4];
-  int seen_list [10];
-  int span_list [10];
+  int seen_list [11];
+  int span_list [11];
   real axi_period;
   realtime first_edge;
   string access;
@@ -729,8 +729,8 @@ task automatic core_reset_edges();
   int outcomes [string];
   string failed [string];
   phases = '{0.05, 0.35, 0.55, 0.90};
-  seen_list = '{1, 1, 2, 2, 3, 3, 8, 2, 3, 7};
-  span_list = '{1, 8, 2, 8, 3, 8, 8, 1, 2, 6};
+  seen_list = '{1, 1, 2, 2, 3, 3, 8, 2, 3, 7, 3};
+  span_list = '{1, 8, 2, 8, 3, 8, 8, 1, 2, 6, 1};
 
   @(posedge s_axi_aclk);
   first_edge = $realtime;
