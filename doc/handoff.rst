@@ -266,18 +266,20 @@ script lists each case and fails if any check passes.
 What has been run
 -----------------
 
-The views under ``views/`` are run 30's, written by ``make handoff`` from
+The views under ``views/`` are run 31's, written by ``make handoff`` from
 its closing database (``6_final.odb`` of the variant ``closing``, the
-repaired RTL of ``88fa0e3``), which is release 1.4. The checks below ran
-on it within ``make signoff`` at ``4219e53``, so that the bench check read
-that run's sign-off report (SIGNOFF PASS). Every view was written,
-including the early timing models and the three corner copies of the SPEF.
+repaired RTL of ``88fa0e3``), which is release 1.5. Run 31 built it from an
+empty build folder, and its DEF, netlist and GDS equal those of run 30
+(release 1.4). The checks below ran on it within ``make signoff`` at
+``c9620a8``, so that the bench check read that run's sign-off report
+(SIGNOFF PASS). Every view was written, including the early timing models
+and the three corner copies of the SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on run 30's ``6_final.odb`` (variant ``closing``)
+     - result on run 31's ``6_final.odb`` (variant ``closing``)
    * - rules
      - passes: clock 0, padding 0, reserved tracks 0; all 513 clock trunks
        routed, so every rule is judged (run 29's clock database: 3 clock
@@ -296,8 +298,11 @@ including the early timing models and the three corner copies of the SPEF.
        fast, SRAM clock pins 0.855 to 0.981 ns ahead, ``clk`` skew 0.672 ns,
        mean insertion 1.776 ns
    * - bench
-     - passes with 2.000, 2.000 and 5 from run 30's whole sign-off report
-   * - pins, pin_order, abstract, views, models
+     - passes with 2.000, 2.000 and 5 from run 31's whole sign-off report
+   * - abstract
+     - passes: 281 signal pins, 153 with a gate area and 139 with a
+       diffusion area, none different from the sum over the cells on its net
+   * - pins, pin_order, views, models
      - pass
    * - sram_nets
      - fails: 50 of 1,483 SRAM port nets routed over 1.5 times their
@@ -305,7 +310,15 @@ including the early timing models and the three corner copies of the SPEF.
        listed in ``signoff/pending`` after four attempts (runs 12, 22, 23
        and 28)
    * - checks-fail
-     - all 33 cases failed with the expected reason (``make checks-fail``)
+     - all 35 cases failed with the expected reason (``make checks-fail``,
+       on run 30's database and views with the abstract written again)
+   * - antenna-strict
+     - fails, not part of ``make checks``: on run 30's GDS, which equals run
+       31's, one net (``req_toggle`` into ``hold12771``) reads a cumulative
+       ratio of 201.4 against the kit's 200 when only diodes on the net
+       earn diffusion credit (``make antenna-strict``). The kit's deck in
+       sign-off credits the driving flip-flop, which joins above Metal2,
+       and passes it.
 
 The abstract and the timing models were then written again with their
 present scripts from run 10's routed base database (``6_final.odb`` of the

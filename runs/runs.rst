@@ -297,3 +297,12 @@ figures before the clock tree use ideal clocks.
      - 0
      - 0 (detailed route, main DRC deck)
      - 1.91 (design area with macros)
+   * - `31 <31_clean_rebuild.rst>`_
+     - ``53abcbd`` (release 1.4's flow), fresh clone, empty build folder, 8 threads; views and sign-off at ``c9620a8``
+     - RTL to GDS with four ECO rounds, the clock stage and the closing round; ``make signoff`` with ``--release``
+     - +0.117 (sign-off)
+     - 0 (sign-off)
+     - +0.047 (sign-off)
+     - 0
+     - 0 (detailed route, main DRC deck)
+     - 1.91 (design area with macros)

@@ -9,24 +9,29 @@ payload against the expected data, with a mismatch log and statistics. It is
 one hardened block, `batara_lct`, on IHP SG13G2 at 137.5 MHz with eight SRAM
 macros, built with OpenROAD-flow-scripts.
 
-**Release 1.4** is the signed-off release, of the RTL as repaired under
-the freeze rule at `88fa0e3` for five faults found at the ports (rows P1
-to P5 of `doc/design_review.rst`: loss time-out sweeps, `LOSS_TIMEOUT`
-written to 0, injection entries in a row, and the register port's reset
-crossings), each with a test that fails before the repair and passes
-after it. Run 29 (`runs/29_rtl_repairs.rst`) laid the block out again
-from synthesis in a fresh clone, through the ECO rounds and the clock
-stage, and its clock database missed setup by 0.418 ns at sign-off. Run 30
-(`runs/30_closing_round.rst`) continued that build with the closing round
-of `make closing`, which sizes cells and SRAM clock leaves and adds hold
-delay cells, each timed on the nets as routed: setup +0.117 ns, hold
-+0.047 ns. `signoff run --release` gave **SIGNOFF PASS, 31 checks** at
-`4219e53` (static IR drop 0.44%, DRC and LVS clean); the commits after it
-change only documents and run records, and `v1.4` marks the last of them. `make checks` on it passes every check but
-the SRAM net target (`make check-sram_nets`: 50 of 1,483 SRAM port nets
-routed over 1.5 times their half-perimeter), which stands in
-`signoff/pending`. The hand-off views under `views/` are run 30's.
+**Release 1.5** is the current release. It is release 1.4's layout,
+rebuilt by `make signoff` from RTL in a fresh clone with an empty build
+folder (run 31, `runs/31_clean_rebuild.rst`): synthesis, the base flow,
+the ECO rounds, the clock stage and the closing round gave the same
+netlists, DEF and GDS as runs 29 and 30, and `signoff run --release` gave
+**SIGNOFF PASS, 31 checks** at `c9620a8` (setup +0.117 ns, hold +0.047 ns,
+static IR drop 0.44%, DRC and LVS clean). The commits after it change only
+documents and run records, and `v1.5` marks the last of them. Over release 1.4 it adds the antenna
+areas of every signal pin to the abstract, a directed test of the register
+port around a core reset (`test=core_reset_edges`) and the interface's
+rule that `rst_n` stays low across at least one `s_axi_aclk` edge.
 
+**The design is not signed off.** `make checks` passes every check but
+one of the project's own, the SRAM net target (`make check-sram_nets`: 50
+of 1,483 SRAM port nets routed over 1.5 times their half-perimeter), which
+four attempts have missed and which stands in `signoff/pending` with its
+figure and cause (below). The RTL is the one repaired under the freeze
+rule at `88fa0e3` for five faults found at the ports (rows P1 to P5 of
+`doc/design_review.rst`), each with a test that fails before the repair
+and passes after it. The hand-off views under `views/` are run 31's.
+
+Release 1.4 (`v1.4`, runs 29 and 30) was the same layout, built by run 29
+through the clock stage and continued by run 30 with the closing round.
 Release 1.3 (`v1.3`, `8f502ad`, runs 21 and 26) was the last release of
 the RTL before the repairs.
 Release 1.2 (`03bd79a`, `v1.2`, run 19) kept every clock trunk on Metal4
@@ -37,7 +42,7 @@ clock-tree targets, with 76 clock shapes left; release 1.0 (`970f824`,
 checkout. The kit's extra DRC deck is not run on this block (below), and
 the pin order is delivered but not yet accepted by the lane block's owner.
 
-![layout of the run-30 closing database](runs/30_closing_round.png)
+![layout of the run-31 closing database](runs/31_clean_rebuild.png)
 
 ## Targets
 
@@ -51,27 +56,29 @@ the pin order is delivered but not yet accepted by the lane block's owner.
 | SRAM clock ahead of interface registers | about 1 ns (slow corner) | 0.94 to 1.03 ns against a 1.98 ns mean | run 09d, `86d2423` |
 | global route | no overflow | 0 | run 09d, `86d2423` |
 | detailed route | no violation | 0 (base and each ECO round) | runs 10, 11 |
-| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.117 ns (release 1.4, after the closing round; -0.418 ns on run 29's clock database, -0.95 ns on its routed base); release 1.3: +0.077 ns | run 30, `4219e53` (signoff 1.6d); release 1.3: runs 21 and 26 |
-| hold, fast and slow corners | WNS >= 0 | +0.047 ns (release 1.4; -0.0146 ns on run 29's clock database); release 1.3: +0.053 ns | run 30, `4219e53` |
-| slew, load, fanout | Liberty and SDC limits | met | run 30, `4219e53` |
+| core clock, slow corner, signed off | 137.5 MHz, WNS >= 0 | +0.117 ns (releases 1.4 and 1.5, after the closing round; -0.418 ns on run 29's clock database, -0.95 ns on its routed base); release 1.3: +0.077 ns | run 31, `c9620a8` (signoff 1.6d); release 1.4: run 30, `4219e53`; release 1.3: runs 21 and 26 |
+| hold, fast and slow corners | WNS >= 0 | +0.047 ns (releases 1.4 and 1.5; -0.0146 ns on run 29's clock database); release 1.3: +0.053 ns | run 31, `c9620a8` |
+| slew, load, fanout | Liberty and SDC limits | met | run 31, `c9620a8` |
 | size | about 30,000 cells (estimate) | 49,340 logic cells at six VCs; plan corrected | run 05 |
 | floorplan | 1.6:1, 52% starting utilization | 2340.96 x 1462.86 um, 51.7% | run 09d |
-| static IR drop | 3% per rail | 0.44% (5.26 mV) (sign-off) | run 30, `4219e53` |
-| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 30, `4219e53` |
-| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 30, `4219e53` |
-| coverage | 90% of lines and branches | 100% and 99.43% by the bench alone | run 30, `4219e53` |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 and 17 by the bench alone, as a release counts them; 19 of 20 in control logic with the extra bench; the four survivors that no test catches are proven equivalent (`scripts/mutant_proofs.sh`) | run 30, `4219e53`; extra bench: `signoff --only mutants` on the merged tests |
-| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (3 on run 29's clock database, 76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 30, `make checks` |
-| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.672, mean insertion 1.776; s_axi_aclk +0.000 ns (fast +0.008); SRAMs 0.855 to 0.981 ns ahead | run 30, `make checks` |
-| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 50 of 1,483 over, worst 5.06 times (`u_log_data_ram` `A_DIN[24]`); release 1.3: 53, 4.61 times; trials: 7 of 1,482 on a routed base at -1.55 ns (run 23), 8 of 1,482 on a routed base at -0.49 ns whose ECO diverges (run 28) | run 30, `make check-sram_nets`; run 23 at `df155a3`, run 28 at `63fd0ff` |
-| sign-off | SIGNOFF PASS | release 1.4: `signoff run --release`, SIGNOFF PASS, 31 checks, on run 29's build continued by `make closing`; release 1.3: the same from a clean checkout | run 30, `4219e53` (signoff 1.6d); release 1.3: run 26, `ae6d677`, and run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
+| static IR drop | 3% per rail | 0.44% (5.26 mV) (sign-off) | run 31, `c9620a8` |
+| LVS, antennas, routing, grid | clean | pass (whole sign-off) | run 31, `c9620a8` |
+| DRC | no violation | 0 in the kit's main deck; the extra deck (latch-up rules) is not run | run 31, `c9620a8` |
+| antennas, strict reading of the kit's deck (`make antenna-strict`) | the kit's limit of 200 | one net at 201.4 (`req_toggle` into `hold12771`), which the kit's deck and sign-off pass; not repaired | run 30's GDS (same layout as run 31's), `70250c0` |
+| coverage | 90% of lines and branches | 100% and 99.43% by the bench alone | run 31, `c9620a8` |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 and 17 by the bench alone, as a release counts them; 19 of 20 in control logic with the extra bench; the four survivors that no test catches are proven equivalent (`scripts/mutant_proofs.sh`) | run 31, `c9620a8`; extra bench: `signoff --only mutants` on the merged tests |
+| clock layers above the leaf level (rules report) | Metal4 and Metal5 only | 0 shapes (3 on run 29's clock database, 76 in release 1.1, 166 in release 1.0); padding and reserved Metal5 tracks 0 | run 31, `make checks` |
+| clock targets (`doc/floorplan.rst`) | skew 0.73 ns, insertion 2.5 ns, s_axi_aclk within 0.10 ns of clk, SRAMs 0.8 to 1.2 ns ahead | slow corner, scaled SPEF: skew 0.672, mean insertion 1.776; s_axi_aclk +0.000 ns (fast +0.008); SRAMs 0.855 to 0.981 ns ahead | run 31, `make checks` |
+| SRAM port nets (`doc/floorplan.rst`) | routed at most 1.5 times the pins' half-perimeter | **not met**: 50 of 1,483 over, worst 5.06 times (`u_log_data_ram` `A_DIN[24]`); release 1.3: 53, 4.61 times; trials: 7 of 1,482 on a routed base at -1.55 ns (run 23), 8 of 1,482 on a routed base at -0.49 ns whose ECO diverges (run 28) | run 31, `make check-sram_nets`; run 23 at `df155a3`, run 28 at `63fd0ff` |
+| sign-off | SIGNOFF PASS | release 1.5: `make signoff` from an empty build folder, `signoff run --release`, SIGNOFF PASS, 31 checks; release 1.4: the same on run 29's build continued by `make closing`; release 1.3: from a clean checkout | run 31, `c9620a8` (signoff 1.6d); release 1.4: run 30, `4219e53`; release 1.3: run 26, `ae6d677`, and run 21, `48f977e`; release 1.2: run 19, `168176d`; release 1.1: run 17, `8f791da`; release 1.0: run 15, `b40065a` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table, the full RTL at six VCs, the reference model and the
-self-checking testbench (twelve runs, and an extra bench of six directed
-tests, four of the repairs and two that catch control mutants, with
+self-checking testbench (twelve runs, and an extra bench of seven directed
+tests, four of the repairs, two that catch control mutants and one of the
+register port's edges around a core reset, with
 `scripts/reset_skew_sim.sh` for the register port reset's two
 synchronizers; among them directed tests of where requests meet,
 `test=meet`; coverage and mutants pass, and the four surviving mutants
@@ -85,12 +92,15 @@ tree and keeps every clock trunk on Metal4 and Metal5, a closing round
 (`make closing`) that adds no buffer on a routed net, sign-off with
 `--release` (SIGNOFF PASS: run 15 for release 1.0, run 17 for release
 1.1 and runs 21 and 26 for release 1.3, each from an empty build folder,
-run 26 on a new machine; run 19 for release 1.2; run 30 for release 1.4),
+run 26 on a new machine; run 19 for release 1.2; run 30 for release 1.4;
+run 31 for release 1.5, from an empty build folder),
 the hand-off views (`make handoff`, `doc/handoff.rst`,
 `doc/integration.rst`; the abstract, the timing models, the pin order and the rules report
 committed under `views/` and compared by sign-off) and the project's own
 checks (`make checks`, each seen to fail on its bad inputs by
-`make checks-fail`, 33 of 33 cases on the databases of runs 21, 26 and 30).
+`make checks-fail`, 35 of 35 cases on run 30's database, which has the
+layout of run 31's; 33 of 33 before the two antenna cases, on runs 21, 26
+and 30). The abstract carries the antenna areas of every signal pin.
 
 The RTL was frozen at `843d13a` and changed under the freeze rule at
 `88fa0e3` for findings P1 to P5 (`doc/plan.rst`, section RTL freeze).
@@ -99,12 +109,17 @@ The kit's extra DRC deck is not run on this block. Its latch-up rules
 (LU.c, LU.c1) run flat on one thread and did not finish in 5 h 15 min on
 this 3.4 mm2 die, so `signoff/batara_lct.toml` sets
 `decks.extra_rules = false`, as a release of this size does anyway. The
-kit's main deck runs on every sign-off (runs 21, 26 and 30: 0
-violations).
+kit's main deck runs on every sign-off (runs 21, 26, 30 and 31: 0
+violations). A strict reading of its antenna deck (`make antenna-strict`,
+21 minutes, not part of `make checks`), which credits a gate with a diode
+only where one is on the net, flags one net at a ratio of 201.4 against
+200: `req_toggle`, whose driving flip-flop joins it above Metal2, into the
+hold delay cell `hold12771`. The kit's deck and sign-off credit the driver
+and pass it. It is not repaired.
 
 `signoff/pending` holds one row, the SRAM net target (`sram_nets`), which
 dates from release 1.3. Every check of the command passes, and so does
-every own check in `make checks` but `check-sram_nets` (run 30: 50 of
+every own check in `make checks` but `check-sram_nets` (run 31: 50 of
 1,483 nets over).
 
 At a release the command does not count the extra bench, so the mutant
@@ -169,7 +184,8 @@ not been accepted by the lane block's owner yet. `runs/signoff.csv` is run
 30's record, written by a `--record --only
 slack,placement,routing,power,constrained,exceptions,size,bench` run of its
 own on run 30's database, since the command does not take `--record` with
-`--release`.
+`--release`. Run 31's layout is the same, and the release's `record` check
+passed on it.
 
 ## Using the repository
 
@@ -196,7 +212,12 @@ from a fresh clone and beside other runs, the base flow with its repair at
 global route took 47 minutes, the ECO rounds 75, the clock stage with its
 five clock layers passes 64, and `make signoff` 38 (the `rtl` check 26 of
 them); in run 26, on the new machine, 43, 75, 59 and 36 minutes. In runs
-29 and 30, 54, 55 and 88 minutes, and `make closing` 48. `make -C model` runs the Murphi models (Debian package
+29 and 30, 54, 55 and 88 minutes, and `make closing` 48. In run 31, from
+an empty build folder, the base flow took 65 minutes, the ECO rounds 54,
+the clock stage 84 and the closing round 59 (a release sign-off on another
+database ran beside the last two), and `make signoff` after them 68 (the `rtl` check 32 of them). `make antenna-strict` runs the kit's antenna deck with diode
+credit only where a diode is on the net (21 minutes, not part of `make
+checks`). `make -C model` runs the Murphi models (Debian package
 `rumur`). Everything is built under `build/`, which is not part of the
 repository.
 
