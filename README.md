@@ -16,7 +16,8 @@ the ECO rounds, the clock stage and the closing round gave the same
 netlists, DEF and GDS as runs 29 and 30, and `signoff run --release` gave
 **SIGNOFF PASS, 31 checks** at `c9620a8` (setup +0.117 ns, hold +0.047 ns,
 static IR drop 0.44%, DRC and LVS clean). The commits after it change only
-documents and run records, and `v1.5` marks the last of them. Over release 1.4 it adds the antenna
+documents, run records and the wording of the pending row, and `v1.5`
+marks the last of them. Over release 1.4 it adds the antenna
 areas of every signal pin to the abstract, a directed test of the register
 port around a core reset (`test=core_reset_edges`) and the interface's
 rule that `rst_n` stays low across at least one `s_axi_aclk` edge.
